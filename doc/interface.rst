@@ -1,0 +1,216 @@
+VDC-M scanout decoder: interface
+================================
+
+This is what is seen at the ports and registers of ``vdcm_decoder``. The
+coded format and the slice layout in frame memory are in the specification
+(doc/plan.rst). Every port is synchronous to ``clk`` except the AHB-Lite
+slave, which is synchronous to ``hclk``.
+
+Ports
+-----
+
+=====================  ====  =====  ==========================================
+port                   dir   width  function
+=====================  ====  =====  ==========================================
+``clk``                in    1      decode clock, 1.0 GHz
+``rst_n``              in    1      decode-domain reset, active low
+``hclk``               in    1      fabric clock, 250 MHz, asynchronous to clk
+``hresetn``            in    1      fabric-domain reset, active low, released
+                                    synchronously to hclk
+``fm_req_valid``       out   1      read request valid
+``fm_req_ready``       in    1      read request accepted
+``fm_req_addr``        out   25     first 128-bit word of the request
+``fm_req_beats``       out   8      beats in the request, 1 to 4
+``fm_rsp_valid``       in    1      read data valid
+``fm_rsp_ready``       out   1      high whenever the decode domain is out of reset
+``fm_rsp_data``        in    128    read data, one 128-bit word a beat
+``fm_rsp_last``        in    1      last beat of a request
+``so_valid``           out   1      scanout beat valid
+``so_ready``           in    1      scanout beat accepted
+``so_data``            out   96     four RGB888 pixels
+``so_frame_start``     out   1      first beat of a frame
+``so_row_end``         out   1      last beat of a block row
+``re_req_valid``       in    1      re-encoder slice request
+``re_req_ready``       out   1      request accepted
+``re_req_slice_row``   in    12     slice row of the request
+``re_req_slice_col``   in    3      slice column of the request, 0 to 3
+``re_px_valid``        out   1      re-encoder pixel beat valid
+``re_px_ready``        in    1      re-encoder pixel beat accepted
+``re_px_data``         out   96     four RGB888 pixels
+``re_px_last``         out   1      last beat of the slice
+``pt_in_valid``        in    1      pass-through write valid
+``pt_in_addr``         in    24     pass-through write address, 256-bit words
+``pt_in_data``         in    256    pass-through write data
+``pt_out_valid``       out   1      ``pt_in_valid`` two cycles later
+``pt_out_addr``        out   24     ``pt_in_addr`` two cycles later
+``pt_out_data``        out   256    ``pt_in_data`` two cycles later
+``ahb_hsel``           in    1      AHB-Lite slave select
+``ahb_haddr``          in    12     byte address
+``ahb_htrans``         in    2      transfer type
+``ahb_hwrite``         in    1      write
+``ahb_hsize``          in    3      transfer size (not used)
+``ahb_hburst``         in    3      burst type (not used)
+``ahb_hprot``          in    4      protection (not used)
+``ahb_hwdata``         in    32     write data
+``ahb_hready``         in    1      previous transfer done
+``ahb_hrdata``         out   32     read data
+``ahb_hreadyout``      out   1      always high: no wait states
+``ahb_hresp``          out   1      always low: OKAY
+``scan_en``            in    1      scan shift enable, 0 in functional mode
+``scan_in``            in    16     scan chain inputs
+``scan_out``           out   16     scan chain outputs
+=====================  ====  =====  ==========================================
+
+A transfer on a valid/ready pair takes place at a rising edge of ``clk``
+at which both are high. Once valid is high, it stays high and the payload
+stays unchanged until the transfer. Every output comes from a flop.
+
+Pixels and beats
+----------------
+
+A beat holds four pixels, pixel 0 in bits 23:0. A pixel is red in bits
+23:16, green in 15:8 and blue in 7:0.
+
+A block gives four beats: line 0 pixels 0 to 3, line 0 pixels 4 to 7,
+line 1 pixels 0 to 3, line 1 pixels 4 to 7.
+
+In scanout the four decoders work on one slice row together. For each
+slice row, for each block row, for each block column, for each decoder
+0 to 3, the block's four beats are sent on ``so_``. ``so_frame_start`` is
+high on the first beat of a frame and ``so_row_end`` on the last beat of
+each block row (decoder 3's last beat of the last block column). A frame
+therefore has ``PANEL_WIDTH * PANEL_HEIGHT / 4`` beats.
+
+With ``so_ready`` high, ``so_valid`` is high in every cycle of a frame
+after its first beat, across block-row and slice-row boundaries. The only
+exception is a re-encoder job that is run inside the frame (see below).
+Frames follow one another while ``CONTROL.enable`` is 1. Between frames
+``so_valid`` may be low.
+
+A re-encoder job sends the slice's blocks on ``re_px_`` in the same block
+order (for each block row, for each block column, the four beats), and
+``re_px_last`` marks the slice's last beat.
+
+Frame-memory reads
+------------------
+
+Each decoder keeps its slice's coded data in its own input buffer of 64
+beats. The block requests a slice's ``2 * S`` words in address order, at
+most four beats a request, and only against free space reserved in the
+buffer, so every response beat is accepted at once. ``fm_rsp_ready`` is
+therefore high whenever the decode domain is out of reset. Responses return
+in request order, each request's beats one after another, with
+``fm_rsp_last`` on the last.
+
+Re-encoder jobs
+---------------
+
+A request names slice (``re_req_slice_row``, ``re_req_slice_col``). The
+decoder of that column decodes it alone and sends it on ``re_px_``.
+``re_req_ready`` is high while no job is waiting or running, and falls for
+one job from its acceptance until its last beat is taken. A request is
+started:
+
+* at once while scanout is stopped (``CONTROL.enable`` 0, or between frames
+  while it stays 0);
+* while scanout runs, at the next slice-row boundary, that is before the
+  decoders start the next slice row, or the first slice row of the next frame.
+
+The re-encoder job then holds off scanout. Let ``R`` be the frame-memory
+round trip in cycles (from a request's acceptance to its first beat) and
+``P = 96`` cycles the decoder's latency from its first coded beat to its
+first pixel beat. The bounds are:
+
+* Wait: the first ``re_px_`` beat is offered within
+  ``W * H + R + P`` cycles of the request's acceptance, plus the cycles
+  ``so_ready`` is low in that time.
+* Hold-off: in a frame, the gap on ``so_`` from the last beat of a slice
+  row to the first beat of the next is at most ``W * H + 2 * R + 2 * P``
+  cycles, plus the cycles ``re_px_ready`` is low in that time.
+
+``re_req_slice_col`` values 4 to 7 select column ``re_req_slice_col & 3``.
+The row is not checked against the panel size.
+
+Pass-through
+------------
+
+``pt_out_valid``, ``pt_out_addr`` and ``pt_out_data`` equal ``pt_in_valid``,
+``pt_in_addr`` and ``pt_in_data`` of two cycles before, in every state of
+both resets. The stages have no reset, so the first two cycles after power-up
+are undefined.
+
+Registers
+---------
+
+The registers are 32 bits wide, at word addresses on ``ahb_haddr``. Every
+write writes the whole word, whatever ``ahb_hsize`` says. Reserved bits
+read 0, unlisted addresses read 0 and ignore writes. The slave has no wait
+states and never answers with an error.
+
+=======  ===============  ======  ===========  =================================
+offset   name             access  reset        bits
+=======  ===============  ======  ===========  =================================
+0x00     CONTROL          RW      0            [0] enable: run frames back to back
+0x04     STATUS           RO      --           [0] busy: a frame or a job is
+                                               running; [1] the decode domain
+                                               is in reset
+0x08     ERRORS           RW1C    0            [0] invalid mode, [1] substream
+                                               overflow, [2] substream
+                                               underflow; sticky
+0x0C     FRAME_COUNT      RO      0            [15:0] frames completed since
+                                               the decode domain's reset
+0x10     PANEL_WIDTH      RW      1440         [11:0] pixels
+0x14     PANEL_HEIGHT     RW      3200         [11:0] lines
+0x18     SLICE_HEIGHT     RW      20           [11:0] lines
+0x1C     BITS_PER_PIXEL   RW      96           [7:0] 1/16 bit, 96 to 192
+0x20     FRAME_BASE       RW      0            [23:0] 256-bit word address
+=======  ===============  ======  ===========  =================================
+
+The geometry, ``BITS_PER_PIXEL`` and ``FRAME_BASE`` are taken at the start
+of each frame and of each re-encoder job, so a write during a frame takes
+effect at the next one. ``CONTROL.enable`` is sampled at each frame
+boundary: setting it starts a frame, and clearing it lets the current frame
+finish and then stops. A write reaches the decode domain within 24 ``hclk``
+cycles. ``STATUS``, ``ERRORS`` and ``FRAME_COUNT`` are seen through
+synchronizers, up to 4 ``hclk`` cycles after the decode domain changes
+them, and a clear of ``ERRORS`` shows within 32 ``hclk`` cycles.
+``FRAME_COUNT`` crosses in Gray code, so a read while it changes gives the
+old or the new count.
+
+Resets
+------
+
+The decode domain (``rst_n``) enters reset at most 5 ``clk`` cycles after
+``rst_n`` falls and leaves it at most 5 cycles after ``rst_n`` rises.
+``rst_n`` must stay low for at least 8 ``clk`` cycles. While the domain is
+in reset, ``fm_req_valid``, ``fm_rsp_ready``, ``re_req_ready``,
+``re_px_valid`` and ``so_valid`` are low, and queued work is dropped: a
+frame in progress ends, and a re-encoder job is lost. The frame-memory
+controller's read channel and the re-encoder's ports are reset with
+``rst_n`` (an integration rule), so no read response or re-encoder beat is
+left half done. The registers keep their values and ``STATUS[1]`` reads 1.
+``FRAME_COUNT`` returns to 0. After the reset the domain takes the
+registers again and, if ``CONTROL.enable`` is 1, starts a new frame.
+
+The fabric domain (``hresetn``) is reset in the first ``hclk`` cycle in
+which ``hresetn`` is sampled low, one cycle is enough, and an access in the
+first cycle after it rises is served. The registers return to their reset
+values, ``ahb_hreadyout`` stays high, and ``ERRORS`` is cleared. The decode
+domain receives ``CONTROL.enable`` = 0 and stops at the next frame boundary.
+
+With both resets at once, the block is idle with the reset values once both
+have risen.
+
+Requests that meet
+------------------
+
+* A pass-through write to a word that the fetch is reading: the block
+  keeps no order between ``pt_`` and ``fm_``. The frame-memory controller
+  decides which data a read returns.
+* A re-encoder request for the slice being scanned out: it waits for the
+  next slice-row boundary like any other, and its decode reads the frame
+  memory as it is then.
+* A register write during a frame: taken at the next frame start.
+* ``rst_n`` and ``hresetn`` at once: as above.
+* A re-encoder request and the end of a frame in the same cycle: the job
+  runs before the next frame's first slice row.

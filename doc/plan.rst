@@ -1,0 +1,194 @@
+VDC-M scanout decoder: specification
+====================================
+
+``vdcm_decoder`` reads fixed-rate compressed slices from frame memory,
+decodes them in four slice decoders side by side, and sends RGB888 pixels
+to the panel data path at four pixels a cycle. It also decodes single
+slices for the re-encoder, and carries the re-encoder's 256-bit compressed
+write bus across the die in two flop stages. It is one flat block on ASAP7,
+clocked at 1.0 GHz, with eight SRAM macros.
+
+The coded format below follows the structure of VESA VDC-M (8x2 blocks,
+four substreams, transform, BP, BP-skip and MPP modes, a rate-buffer model
+that sets QP, YCoCg-R). We do not have the standard's text, so conformance
+with the VESA bitstream is not claimed. The reference model in ``model/``
+is the definition of the format, and the RTL is bit-exact against it.
+
+Ports, registers and transfer rules are in the interface specification
+(doc/interface.rst).
+
+Frame and slices
+----------------
+
+A frame is ``PANEL_WIDTH`` x ``PANEL_HEIGHT`` pixels. It is cut into one
+column of slices per decoder, so slice width ``W = PANEL_WIDTH / 4`` and
+slice height ``H = SLICE_HEIGHT``. The legal values are:
+
+* ``W`` a multiple of 8, from 8 to 512 (``PANEL_WIDTH`` a multiple of 32,
+  at most 2048);
+* ``H`` a multiple of 2, at least 2, and ``PANEL_HEIGHT`` a multiple of ``H``;
+* ``BPP`` (bits per pixel in 1/16 bit) from 96 to 192, that is 6.0 to 12.0.
+
+Other values are not checked, and the decoded pixels are then undefined.
+
+A slice is ``W/8`` block columns by ``H/2`` block rows of 8x2 blocks,
+coded in raster order. Slices are decoded independently: no prediction
+crosses a slice edge.
+
+Every block has a budget of ``B = BPP`` bits (16 pixels at ``BPP/16``
+bits). A slice has ``N = (W/8) * (H/2)`` blocks and a coded size of
+``N * B`` bits. It is stored at a stride of ``S = ceil(N * B / 256)``
+words of 256 bits, padded at its end, so each slice starts on a 256-bit
+word and a re-encoded slice never shares a word with its neighbour. Slice
+(row ``r``, column ``c``) starts at 256-bit word
+``FRAME_BASE + (r * 4 + c) * S``, which is 128-bit word address
+``2 * (FRAME_BASE + (r * 4 + c) * S)`` on ``fm_req_addr``.
+
+Substreams and the demux
+------------------------
+
+The slice's data is a sequence of ``4 * S`` mux words of 64 bits. A fetch
+beat of 128 bits holds two of them: bits 63:0 come first, then bits 127:64.
+Each mux word belongs to one of four substreams:
+
+====  ==========  ============================  =====================
+ss    contents    per-block maximum ``MAXB``    first fill (words)
+====  ==========  ============================  =====================
+0     header      23 bits                       1
+1     Y           160 bits                      3
+2     Co          160 bits                      3
+3     Cg          160 bits                      3
+====  ==========  ============================  =====================
+
+A substream is the concatenation of its mux words, and each mux word is
+read from bit 63 down to bit 0. Each substream has a funnel that holds the
+bits delivered to it and not yet used; ``f_k`` is its fill in bits.
+
+The order of the mux words is fixed by the decoder's requests, which the
+encoder reproduces:
+
+#. First fill, before block 0: one word to ss0, then three words each to
+   ss1, ss2 and ss3, in that order.
+#. Block ``n`` is decoded in slot ``n``. Let ``f_k(n)`` be the fill of
+   funnel ``k`` at the start of slot ``n``. If ``n < N - 1``, then during
+   slot ``n`` substream ``k = 0, 1, 2, 3`` in turn receives
+   ``max(0, ceil((2 * MAXB_k - f_k(n)) / 64))`` words. The last slot
+   receives none.
+#. Deliveries stop once the slice's ``4 * S`` words are all delivered.
+   The words left over at the end of the slice are padding, and are skipped.
+
+So ``f_k(n+1) = f_k(n) + 64 * words_k(n) - used_k(n)``. The rule keeps
+``f_k(n) >= MAXB_k`` and ``f_k <= 2 * MAXB_k + 63`` (383 bits for a
+component funnel, 109 for the header funnel), and no block ever waits for
+a word that depends on its own length. Block ``n`` may use only the
+``f_k(n)`` bits present at the start of its slot. Because the last slot
+takes no words, the demux can fill the next slice's funnels while the last
+block of a slice is decoded.
+
+Block syntax
+------------
+
+The header substream holds, for each block, a 3-bit mode code, then for
+the two BP modes four 5-bit BP vectors (subblock 0 first):
+
+====  =========  ====================================
+code  mode       component substreams
+====  =========  ====================================
+0     transform  16 coefficient levels, in groups
+1     BP         16 residual levels, in groups
+2     BP-skip    nothing
+3     MPP        16 samples of fixed width
+4-7   invalid    decode error
+====  =========  ====================================
+
+Levels are coded in four groups of four. A group is a 4-bit width ``w``,
+then four ``w``-bit two's complement values (``w = 0`` gives four zeros).
+Widths 0 to 9 are legal, so a level lies in -256 to 255 and a component
+uses at most 4 x (4 + 36) = 160 bits a block. BP levels are in raster
+order (line 0 pixels 0 to 7, then line 1). Transform levels are in the
+coefficient order given below.
+
+An MPP sample is unsigned, ``8 - m`` bits for Y and ``9 - m`` bits for Co
+and Cg, where ``m = min(QP >> 1, 7)``, in raster order.
+
+Rate buffer and QP
+------------------
+
+The decoder tracks the rate-buffer fullness ``F``, a signed count that
+saturates to -32768 and 32767. ``F_0 = 0`` and after each block
+``F_(n+1) = sat(F_n + used(n) - B)``, where ``used(n)`` is the block's
+bits in all four substreams. The QP of block ``n`` comes from the
+fullness two blocks back, so the parsers never wait for it:
+
+``QP_n = clamp(4 + (F_(n-1) >>> 5), 0, 15)``, with ``F_(-1) = 0``.
+
+``>>>`` is an arithmetic shift (floor division by a power of two) here and
+below.
+
+Dequantization: ``deq(L, QP) = (L * (4 + (QP & 3)) << (QP >> 2)) >>> 2``.
+QP 0 gives the level itself, QP 15 gives 14 times it.
+
+Reconstruction
+--------------
+
+Samples are Y (0 to 255), Co and Cg (-256 to 255). The neutral sample is
+Y = 128, Co = Cg = 0, which is RGB (128, 128, 128). Block ``(bx, by)`` of
+a slice covers slice columns ``x0 = 8 * bx`` to ``x0 + 7`` and the two
+lines of block row ``by``. ``rec(r, x)`` is a reconstructed sample of the
+current block row, and ``above(x)`` one of line 1 of block row ``by - 1``.
+Every component is reconstructed the same way, and
+``rec = clip(pred + residual)`` to the component's range.
+
+Transform mode. Each component's 16 levels are dequantized to
+coefficients ``C[0..15]``. ``C[0..3]`` and ``C[8..11]`` are the vertical
+low and high band of the left half (columns 0 to 3), ``C[4..7]`` and
+``C[12..15]`` those of the right half. For each half and band, the
+horizontal inverse takes ``(a, b, c, d)`` to::
+
+    e0 = a + c          e1 = a - c
+    e2 = (b >>> 1) - d  e3 = b + (d >>> 1)
+    x0 = e0 + e3   x1 = e1 + e2   x2 = e1 - e2   x3 = e0 - e3
+
+Then each column's low value ``lo`` and high value ``hi`` give the
+residuals of line 0 and line 1 by the inverse S-transform::
+
+    line0 = lo + ((hi + 1) >>> 1)
+    line1 = line0 - hi
+
+Coefficients stay within 13 bits, horizontal outputs within 15 bits and
+residuals within 16 bits, all signed.
+The prediction is one value for each half and component:
+
+* if ``by > 0``: ``(above(x0+4h) + ... + above(x0+4h+3) + 2) >>> 2``;
+* else if ``bx > 0``: ``(rec(0, x0-1) + rec(1, x0-1) + 1) >>> 1``, for both halves;
+* else the neutral sample.
+
+BP mode. Subblock ``s`` (0 to 3) is columns ``x0+2s`` and ``x0+2s+1`` of
+both lines. Its vector ``v`` picks the prediction of the pixel in line
+``r`` and column ``x0+2s+j`` (``j`` = 0, 1):
+
+* ``v < 16``: ``rec(r, x0 - 2 - v + j)``, from the 17 columns left of the block;
+* ``v >= 16``: ``above(x0 + 2s + j + v - 24)``, the same for both lines.
+
+A source outside the slice, or above the slice's first block row, gives the
+neutral sample. The residual is ``deq(L, QP)`` of the level in the same
+raster place.
+
+BP-skip is BP with zero residuals. MPP gives
+``(sample << m) + (m > 0 ? 1 << (m - 1) : 0)``, less 256 for Co and Cg.
+
+Colour conversion is YCoCg-R, each output clipped to 0 to 255::
+
+    t = Y - (Cg >>> 1)    G = Cg + t
+    B = t - (Co >>> 1)    R = B + Co
+
+Decode errors
+-------------
+
+A block has an error when its mode code is 4 to 7 (invalid mode), when a
+group's width is 10 to 15 (substream overflow), or when it needs more bits
+of a substream than ``f_k(n)`` (substream underflow). After an invalid mode
+code the block's component substreams are not parsed. Each component stops
+at its own first error. The status register's sticky bit of every error
+type found in the block is set. That block and the rest of the slice are
+output as RGB (128, 128, 128), and the next slice starts clean.
