@@ -192,3 +192,88 @@ code the block's component substreams are not parsed. Each component stops
 at its own first error. The status register's sticky bit of every error
 type found in the block is set. That block and the rest of the slice are
 output as RGB (128, 128, 128), and the next slice starts clean.
+
+Units
+-----
+
+=====================  ==========================================================
+unit                   job
+=====================  ==========================================================
+``fetch_unit``         slice address generation, read requests of at most 4
+                       beats against reserved input-buffer space, in-order
+                       response routing onto one registered 128-bit write bus
+``slice_decoder`` x4   one slice at a time: ``substream_demux``, four
+                       ``substream_parser`` (header, Y, Co, Cg),
+                       ``rate_control``, and ``block_datapath``
+                       (``dequantizer``, ``inverse_transform``,
+                       ``block_predictor``, ``reconstruction``,
+                       ``color_convert``, ``block_buffer``)
+``job_control``        scanout frames and re-encoder slice jobs
+``pixel_output``       decoders' block buffers to ``so_`` in block order, and
+                       re-encoder jobs to ``re_px_``
+``pass_through``       ``pt_in_`` to ``pt_out_`` in two flop stages
+``ahb_registers``      AHB-Lite slave and register file on ``hclk``
+``config_sync``        configuration and status crossings
+wrappers               ``sram_128x64``, ``sram_256x64``, ``clock_gate``,
+                       ``synchronizer``, ``reset_synchronizer``
+=====================  ==========================================================
+
+Each slice decoder reconstructs one block every 16 cycles, so four give
+four pixels a cycle, which is one ``so_`` beat a cycle. There is no margin,
+so a decoder never loses a slot at a slice boundary: the next slice's first
+fill is delivered during the last slot of the slice before. Each decoder
+queues one job ahead, and its block buffer holds two blocks, so decoders
+whose slots are up to about 28 cycles apart still meet the scanout order
+without a gap.
+
+Memories
+--------
+
+Each decoder has two single-port macros behind wrappers:
+
+=====================  ==================  =========  ==================================
+use                    macro               size (um)  organisation
+=====================  ==================  =========  ==================================
+input buffer           ``fakeram7_128x64``  16.72 x    128 mux words as a circular buffer
+                                           21.6       of 64 beats, two writes a beat
+line buffer            ``fakeram_256x64``   16.72 x    previous line of the slice, two
+                                           42.0       YCoCg pixels a word (26 bits each)
+=====================  ==================  =========  ==================================
+
+Both have a typical timing view only, so sign-off derates them by 10% and
+figures on their paths are estimates. Each wrapper gates its macro's clock
+with the chip enable, because the macros' Liberty charges 1.345 pJ on
+every clock edge.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.0 GHz) drives everything except the AHB slave and its side of
+the crossings, which run on ``hclk`` (250 MHz, asynchronous). Configuration
+crosses from ``hclk`` to ``clk`` as held data, qualified by a request
+synchronized in three stages and an acknowledge synchronized back in two.
+Status crosses through synchronizers, three stages into ``clk`` and two
+into ``hclk``, and the frame count in Gray code.
+
+Resets are synchronous, because no ASAP7 scan flop has an asynchronous
+reset, and the clock runs during reset. ``rst_n`` passes a three-stage
+``reset_synchronizer``. ``hresetn`` is used directly as the ``hclk``
+domain's synchronous reset and timed as an AHB input, because AHB-Lite
+releases it synchronously and a synchronizer would make the slave miss the
+first address phase. Every clock gate's enable is ORed with its domain's
+reset, so the reset reaches gated flops. The shortest pulses are 8 ``clk``
+cycles for ``rst_n`` and one ``hclk`` cycle for ``hresetn``.
+
+Clock gating and scan
+---------------------
+
+Clock gates (``clock_gate``, around the kit's ICG cell) stop each decoder
+while it is idle, each macro while it is not accessed, and each datapath
+section while its mode is not in use. Their test enable is ``scan_en``.
+
+Every flop is a scan flop, in 16 chains (``scan_in[15:0]`` to
+``scan_out[15:0]``), fifteen on ``clk`` and one on ``hclk``, stitched by
+location after the first global placement. No chain ends on a
+synchronizer's first stage. The ASAP7 scan flop has only an inverted
+output, so the chains invert. In ``shift`` both clocks run at 100 MHz and
+``scan_en`` is a timed input; in ``func`` it is held at 0.
