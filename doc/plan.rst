@@ -193,6 +193,22 @@ at its own first error. The status register's sticky bit of every error
 type found in the block is set. That block and the rest of the slice are
 output as RGB (128, 128, 128), and the next slice starts clean.
 
+Underflow is judged on whole fields: the mode code, the four vectors
+together, each width, each group's four values together, and a component's
+16 MPP samples together. A width of 10 to 15 is an overflow even when its
+values would also run short. If the mode code itself runs short, the
+components are not parsed, as after an invalid mode. If only the vectors run
+short, the components are still parsed for that mode. Nothing more of a
+slice is parsed after its first error block, so no further error bit comes
+from it. The encoder writes padding, and the unused tail of a substream's
+last word, as zeros.
+
+The funnel rule keeps ``f_k(n) >= MAXB_k`` only until the slice's words are
+used up, and the first fill and first top-up hold about 1,000 bits ahead.
+A slice of only a few blocks therefore gives most of its words to the
+component substreams, which leaves little room for BP vectors. Slices of
+the real panel (45 x 10 blocks at ``H`` = 20) are not affected.
+
 Units
 -----
 
