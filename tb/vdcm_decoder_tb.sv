@@ -1,0 +1,1693 @@
+`timescale 1ns/1ps
+
+module vdcm_decoder_tb;
+
+    // LIMITS AND CONSTANTS
+    localparam int MEMORY_WORDS        = 1 << 18;    // 128-bit words of the frame-memory image
+    localparam int MAX_FRAME_BEATS     = 1 << 18;
+    localparam int PIPELINE_CYCLES     = 96;         // P of the re-encoder bounds
+    localparam int RESET_SETTLE        = 7;          // rst_n samples after which the decode domain is surely in or out of reset
+    localparam int SHORTEST_RESET      = 8;
+    localparam int WRITE_CROSSING_HCLK = 24;
+    localparam int STATUS_CROSSING_HCLK = 4;
+    localparam int CLEAR_CROSSING_HCLK = 32;
+    localparam real HCLK_PERIOD_NS     = 4.0;
+    localparam real HCLK_OFFSET_NS     = 0.37;
+    localparam int MAX_PRINTED_ERRORS  = 40;
+
+    localparam logic [11:0] CONTROL        = 12'h000;
+    localparam logic [11:0] STATUS         = 12'h004;
+    localparam logic [11:0] ERRORS         = 12'h008;
+    localparam logic [11:0] FRAME_COUNT    = 12'h00C;
+    localparam logic [11:0] PANEL_WIDTH    = 12'h010;
+    localparam logic [11:0] PANEL_HEIGHT   = 12'h014;
+    localparam logic [11:0] SLICE_HEIGHT   = 12'h018;
+    localparam logic [11:0] BITS_PER_PIXEL = 12'h01C;
+    localparam logic [11:0] FRAME_BASE     = 12'h020;
+
+    // CLOCKS
+    real clk_period_ns = 1.0;
+    logic clk = 1'b0;
+    logic hclk = 1'b0;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", clk_period_ns))
+            clk_period_ns = 1.0;
+        forever #(clk_period_ns / 2.0) clk = ~clk;
+    end
+
+    // hclk starts off the clk grid and stays there, to exercise every crossing phase
+    initial begin
+        #(HCLK_OFFSET_NS);
+        forever begin
+            hclk = 1'b1;
+            #(HCLK_PERIOD_NS / 2.0);
+            hclk = 1'b0;
+            #(HCLK_PERIOD_NS / 2.0);
+        end
+    end
+
+    // DUT PORTS
+    logic          rst_n = 1'b0;
+    logic          hresetn = 1'b0;
+
+    wire           fm_req_valid;
+    logic          fm_req_ready = 1'b0;
+    wire  [24:0]   fm_req_addr;
+    wire  [7:0]    fm_req_beats;
+    logic          fm_rsp_valid = 1'b0;
+    wire           fm_rsp_ready;
+    logic [127:0]  fm_rsp_data = '0;
+    logic          fm_rsp_last = 1'b0;
+
+    wire           so_valid;
+    logic          so_ready = 1'b0;
+    wire  [95:0]   so_data;
+    wire           so_frame_start;
+    wire           so_row_end;
+
+    logic          re_req_valid = 1'b0;
+    wire           re_req_ready;
+    logic [11:0]   re_req_slice_row = '0;
+    logic [2:0]    re_req_slice_col = '0;
+    wire           re_px_valid;
+    logic          re_px_ready = 1'b0;
+    wire  [95:0]   re_px_data;
+    wire           re_px_last;
+
+    logic          pt_in_valid = 1'b0;
+    logic [23:0]   pt_in_addr = '0;
+    logic [255:0]  pt_in_data = '0;
+    wire           pt_out_valid;
+    wire  [23:0]   pt_out_addr;
+    wire  [255:0]  pt_out_data;
+
+    logic          ahb_hsel = 1'b0;
+    logic [11:0]   ahb_haddr = '0;
+    logic [1:0]    ahb_htrans = 2'b00;
+    logic          ahb_hwrite = 1'b0;
+    logic [2:0]    ahb_hsize = 3'b010;
+    logic [2:0]    ahb_hburst = 3'b000;
+    logic [3:0]    ahb_hprot = 4'b0011;
+    logic [31:0]   ahb_hwdata = '0;
+    logic          ahb_hready = 1'b1;
+    wire  [31:0]   ahb_hrdata;
+    wire           ahb_hreadyout;
+    wire           ahb_hresp;
+
+    logic          scan_en = 1'b0;
+    logic [15:0]   scan_in = '0;
+    wire  [15:0]   scan_out;
+
+    vdcm_decoder dut (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .hclk             (hclk),
+        .hresetn          (hresetn),
+        .fm_req_valid     (fm_req_valid),
+        .fm_req_ready     (fm_req_ready),
+        .fm_req_addr      (fm_req_addr),
+        .fm_req_beats     (fm_req_beats),
+        .fm_rsp_valid     (fm_rsp_valid),
+        .fm_rsp_ready     (fm_rsp_ready),
+        .fm_rsp_data      (fm_rsp_data),
+        .fm_rsp_last      (fm_rsp_last),
+        .so_valid         (so_valid),
+        .so_ready         (so_ready),
+        .so_data          (so_data),
+        .so_frame_start   (so_frame_start),
+        .so_row_end       (so_row_end),
+        .re_req_valid     (re_req_valid),
+        .re_req_ready     (re_req_ready),
+        .re_req_slice_row (re_req_slice_row),
+        .re_req_slice_col (re_req_slice_col),
+        .re_px_valid      (re_px_valid),
+        .re_px_ready      (re_px_ready),
+        .re_px_data       (re_px_data),
+        .re_px_last       (re_px_last),
+        .pt_in_valid      (pt_in_valid),
+        .pt_in_addr       (pt_in_addr),
+        .pt_in_data       (pt_in_data),
+        .pt_out_valid     (pt_out_valid),
+        .pt_out_addr      (pt_out_addr),
+        .pt_out_data      (pt_out_data),
+        .ahb_hsel         (ahb_hsel),
+        .ahb_haddr        (ahb_haddr),
+        .ahb_htrans       (ahb_htrans),
+        .ahb_hwrite       (ahb_hwrite),
+        .ahb_hsize        (ahb_hsize),
+        .ahb_hburst       (ahb_hburst),
+        .ahb_hprot        (ahb_hprot),
+        .ahb_hwdata       (ahb_hwdata),
+        .ahb_hready       (ahb_hready),
+        .ahb_hrdata       (ahb_hrdata),
+        .ahb_hreadyout    (ahb_hreadyout),
+        .ahb_hresp        (ahb_hresp),
+        .scan_en          (scan_en),
+        .scan_in          (scan_in),
+        .scan_out         (scan_out)
+    );
+
+    // ERROR REPORTING
+    string test_name = "";
+    string case_dir = "tests/cases";
+    int unsigned seed = 1;
+    int error_count = 0;
+    bit run_finished = 1'b0;
+    bit verbose = 1'b0;
+    longint cycle = 0;                // clk edges since time zero
+
+    task automatic finish_run();
+        run_finished = 1'b1;
+        if (error_count == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("%0d checks failed", error_count);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endtask
+
+    function automatic void report_error(input string message);
+        error_count++;
+        if (error_count <= MAX_PRINTED_ERRORS)
+            $display("ERROR %0.3f ns: %s", $realtime, message);
+        else if (error_count == MAX_PRINTED_ERRORS + 1)
+            $display("ERROR %0.3f ns: further errors are counted, not printed", $realtime);
+    endfunction
+
+    function automatic void note(input string message);
+        $display("%0.3f ns: %s", $realtime, message);
+    endfunction
+
+    function automatic void trace(input string message);
+        if (verbose)
+            $display("%0.3f ns: cycle %0d: %s", $realtime, cycle, message);
+    endfunction
+
+    // RANDOM STREAMS
+    // Each component draws from its own xorshift stream. One component's activity then
+    // never shifts another's sequence, and runs repeat across simulators.
+    localparam int STREAM_PASS_THROUGH = 0;
+    localparam int STREAM_MEMORY       = 1;
+    localparam int STREAM_SCANOUT      = 2;
+    localparam int STREAM_REENCODER    = 3;
+    localparam int STREAM_FABRIC       = 4;
+    localparam int STREAM_TEST         = 5;
+    logic [31:0] random_state [0:5];
+
+    function automatic void seed_streams(input int unsigned value);
+        for (int stream = 0; stream < 6; stream++) begin
+            random_state[stream] = (value + 1) * 32'h9E37_79B9 ^ (stream + 1) * 32'h85EB_CA6B;
+            if (random_state[stream] == 0)
+                random_state[stream] = 32'h1;
+        end
+    endfunction
+
+    function automatic logic [31:0] random_word(input int stream);
+        logic [31:0] x = random_state[stream];
+        x ^= x << 13;
+        x ^= x >> 17;
+        x ^= x << 5;
+        random_state[stream] = x;
+        return x;
+    endfunction
+
+    function automatic int random_range(input int stream, input int low, input int high);
+        if (high <= low)
+            return low;
+        return low + int'(random_word(stream) % (high - low + 1));
+    endfunction
+
+    function automatic bit random_percent(input int stream, input int percent);
+        if (percent >= 100)
+            return 1'b1;
+        if (percent <= 0)
+            return 1'b0;
+        return (random_word(stream) % 100) < percent;
+    endfunction
+
+    function automatic int hclk_in_clk(input int hclk_cycles);
+        return int'($ceil(hclk_cycles * HCLK_PERIOD_NS / clk_period_ns)) + 2;
+    endfunction
+
+    // CASE DATA AND GEOMETRY
+    logic [127:0] frame_memory [0:MEMORY_WORDS-1];
+    logic [95:0]  expected_beats [0:MAX_FRAME_BEATS-1];
+    logic [31:0]  case_config [0:7];
+    int case_words = 0;
+    int expected_error_mask = 0;
+
+    int panel_width = 1440;
+    int panel_height = 3200;
+    int slice_height = 20;
+    int bits_per_pixel = 96;
+    int frame_base = 0;
+    int slice_width = 360;
+    int slice_stride = 0;       // S, 256-bit words a slice
+    int frame_beats = 0;
+    int block_row_beats = 1;
+    int slice_row_beats = 1;
+    int slice_rows = 0;
+    int job_beats = 0;
+    longint frame_first_word = 0;
+    longint frame_end_word = 0;
+    int fetch_continuation [longint];   // open continuation addresses of slices being read
+
+    function automatic void derive_geometry();
+        int blocks;
+        slice_width = panel_width / 4;
+        blocks = (slice_width / 8) * (slice_height / 2);
+        slice_stride = (blocks * bits_per_pixel + 255) / 256;
+        frame_beats = panel_width * panel_height / 4;
+        block_row_beats = panel_width / 2;
+        slice_row_beats = panel_width * slice_height / 4;
+        slice_rows = panel_height / slice_height;
+        job_beats = slice_width * slice_height / 4;
+        frame_first_word = 2 * longint'(frame_base);
+        frame_end_word = frame_first_word + 2 * longint'(slice_stride) * 4 * slice_rows;
+    endfunction
+
+    // Frame beat of beat k of slice (row, column), in block order
+    function automatic int job_frame_beat(input int row, input int column, input int k);
+        int block = k / 4;
+        int block_columns = slice_width / 8;
+        int block_y = block / block_columns;
+        int block_x = block % block_columns;
+        return ((row * (slice_height / 2) + block_y) * block_columns + block_x) * 16 + column * 4 + (k % 4);
+    endfunction
+
+    function automatic bit file_exists(input string path);
+        int handle = $fopen(path, "r");
+        if (handle == 0)
+            return 1'b0;
+        $fclose(handle);
+        return 1'b1;
+    endfunction
+
+    // The last word of each image is preset to a marker that a short file leaves in place
+    task automatic load_case(input string name);
+        string config_path = {case_dir, "/", name, ".cfg"};
+        string memory_path = {case_dir, "/", name, ".mem"};
+        string expected_path = {case_dir, "/", name, ".exp"};
+        logic [127:0] marker = {4{32'hD0D0_CAFE}};
+
+        if (!file_exists(config_path) || !file_exists(memory_path) || !file_exists(expected_path)) begin
+            report_error($sformatf("case %s: missing %s, %s or %s", name, config_path, memory_path, expected_path));
+            finish_run();
+        end
+
+        for (int i = 0; i < 8; i++)
+            case_config[i] = 32'hFFFF_FFFF;
+        $readmemh(config_path, case_config);
+        if (case_config[7] == 32'hFFFF_FFFF || case_config[7] == 0 || case_config[7] > MEMORY_WORDS
+                || case_config[6] == 0 || case_config[6] > MAX_FRAME_BEATS) begin
+            report_error($sformatf("case %s: configuration unreadable or too large for the bench (beats %0d, words %0d)",
+                                   name, case_config[6], case_config[7]));
+            finish_run();
+        end
+
+        panel_width = case_config[0];
+        panel_height = case_config[1];
+        slice_height = case_config[2];
+        bits_per_pixel = case_config[3];
+        frame_base = case_config[4];
+        expected_error_mask = case_config[5];
+        case_words = case_config[7];
+        derive_geometry();
+        if (case_config[6] != frame_beats) begin
+            report_error($sformatf("case %s: %0d beats a frame listed, %0d x %0d pixels give %0d",
+                                   name, case_config[6], panel_width, panel_height, frame_beats));
+            finish_run();
+        end
+        if (frame_end_word > case_words)
+            note($sformatf("case %s: the image ends at word %0d, before the frame's last slice word %0d",
+                           name, case_words, frame_end_word));
+
+        frame_memory[case_words - 1] = marker;
+        expected_beats[frame_beats - 1] = marker[95:0];
+        $readmemh(memory_path, frame_memory, 0, case_words - 1);
+        $readmemh(expected_path, expected_beats, 0, frame_beats - 1);
+        if (frame_memory[case_words - 1] === marker || expected_beats[frame_beats - 1] === marker[95:0]) begin
+            report_error($sformatf("case %s: %s or %s is shorter than its configuration says", name, memory_path, expected_path));
+            finish_run();
+        end
+
+        fetch_continuation.delete();
+        note($sformatf("case %s: %0d x %0d, slice height %0d, %0d/16 bpp, base %0d, error mask %0h, %0d beats, S %0d",
+                       name, panel_width, panel_height, slice_height, bits_per_pixel, frame_base,
+                       expected_error_mask, frame_beats, slice_stride));
+    endtask
+
+    // DECODE-DOMAIN RESET TRACKING
+    int low_samples = 0;
+    int high_samples = 0;
+    bit decode_reset_sure = 1'b0;      // outputs must be idle
+    bit decode_running_sure = 1'b0;    // every rule applies
+    int decode_reset_remaining = SHORTEST_RESET;
+    bit rst_n_next = 1'b0;
+    longint watchdog_cycles = 200000;
+
+    // PASS-THROUGH STATE
+    logic          pt_history_valid [0:1];
+    logic [23:0]   pt_history_addr [0:1];
+    logic [255:0]  pt_history_data [0:1];
+    int pt_valid_percent = 50;
+    longint pt_checked = 0;
+
+    // FRAME-MEMORY MODEL STATE
+    typedef struct packed {
+        logic [31:0] address;
+        logic [31:0] beats;
+        logic [31:0] slice;
+        logic [63:0] accept_cycle;
+        logic [63:0] due_cycle;
+    } fetch_request_t;
+
+    fetch_request_t fetch_queue [$];
+    int fetch_beat = 0;
+    int memory_ready_percent = 100;
+    int memory_latency_min = 16;
+    int memory_latency_max = 16;
+    int memory_gap_percent = 0;         // idle cycle before a response
+    int memory_inner_gap_percent = 0;   // idle cycle between beats of one response
+    int memory_hold_permille = 0;       // chance a cycle starts a response stall
+    int memory_hold_min = 0;
+    int memory_hold_max = 0;
+    int memory_hold_remaining = 0;
+    int round_trip_max = 0;
+    int job_round_trip = 0;
+    int gap_round_trip = 0;
+    longint fetch_requests = 0;
+    longint last_response_end_cycle = -10;
+    int last_response_slice = -1;
+    int last_response_beats = 0;
+    int back_to_back_bursts = 0;
+
+    // SCANOUT SINK STATE
+    int so_ready_percent = 100;
+    int so_ready_low_remaining = 0;
+    bit so_in_frame = 1'b0;
+    int so_index = 0;
+    longint frames_done = 0;
+    longint frames_since_reset = 0;
+    longint frame_done_cycle [$];     // completion cycles since the last decode reset
+    longint frame_first_cycle = 0;
+    longint last_frame_first_cycle = 0;
+    longint last_frame_last_cycle = 0;
+    longint scanout_stop_cycle = -1;  // enable is 0 in the decode domain from this cycle on
+    longint last_boundary_cycle = 0;  // last frame end or decode reset
+    bit so_gap_open = 1'b0;
+    longint so_gap_start = 0;
+    int so_gap_idle = 0;
+    int so_gap_px_ready_low = 0;
+    bit so_gap_job = 1'b0;
+    int so_idle_run = 0;              // idle cycles in a row inside a slice row
+    int so_idle_beat = 0;
+    int least_holdoff_margin = 1 << 30;
+    int holdoff_checks = 0;
+
+    // RE-ENCODER STATE
+    typedef struct packed {
+        logic [11:0] row;
+        logic [2:0]  column;
+        logic        at_frame_end;
+        logic        immediate;       // scanout is stopped, so the request must be taken at once
+    } reencoder_request_t;
+
+    reencoder_request_t request_queue [$];
+    bit request_offered = 1'b0;
+    reencoder_request_t offered_request;
+    longint offer_cycle = 0;
+    longint frame_end_offer_cycle = -1;
+    bit job_outstanding = 1'b0;
+    int job_row = 0;
+    int job_column = 0;
+    int job_beat = 0;
+    longint job_accept_cycle = 0;
+    bit job_first_offered = 1'b0;
+    int job_so_ready_low = 0;
+    bit job_before_next_frame = 1'b0;
+    longint jobs_done = 0;
+    longint job_end_cycle = -1;
+    int re_px_ready_percent = 100;
+    int re_px_ready_low_remaining = 0;
+    int least_wait_margin = 1 << 30;
+
+    // PROTOCOL HISTORY
+    logic          previous_fm_req_valid = 1'b0;
+    logic          previous_fm_req_ready = 1'b0;
+    logic [32:0]   previous_fm_req_payload = '0;
+    logic          previous_so_valid = 1'b0;
+    logic          previous_so_ready = 1'b0;
+    logic [97:0]   previous_so_payload = '0;
+    logic          previous_re_px_valid = 1'b0;
+    logic          previous_re_px_ready = 1'b0;
+    logic [96:0]   previous_re_px_payload = '0;
+
+    // DECODE DOMAIN, EVERY CLK EDGE
+    // DUT outputs are read here before the edge's nonblocking updates, and every
+    // input to the DUT is driven with a nonblocking assignment.
+    always @(posedge clk) begin
+        if (!run_finished) begin
+            cycle++;
+            track_decode_reset();
+            check_reset_outputs();
+            check_pass_through();
+            serve_frame_memory();
+            serve_reencoder_requests();
+            check_scanout();
+            check_reencoder_beats();
+            check_handshake_stability();
+            drive_decode_inputs();
+            if (cycle > watchdog_cycles) begin
+                report_idle_run();
+                report_error($sformatf("watchdog: test %s still running after %0d clk cycles", test_name, cycle));
+                finish_run();
+            end
+        end
+    end
+
+    task automatic track_decode_reset();
+        if (rst_n === 1'b1) begin
+            high_samples++;
+            low_samples = 0;
+        end else begin
+            low_samples++;
+            high_samples = 0;
+        end
+        decode_reset_sure = low_samples >= RESET_SETTLE;
+        decode_running_sure = high_samples >= RESET_SETTLE && cycle > RESET_SETTLE;
+    endtask
+
+    // No handshake may be accepted while the decode domain is in reset
+    task automatic check_reset_outputs();
+        if (decode_reset_sure) begin
+            if (fm_req_valid !== 1'b0 || fm_rsp_ready !== 1'b0 || re_req_ready !== 1'b0
+                    || re_px_valid !== 1'b0 || so_valid !== 1'b0)
+                report_error($sformatf("decode domain in reset (rst_n low %0d cycles): fm_req_valid %b fm_rsp_ready %b re_req_ready %b re_px_valid %b so_valid %b, all must be 0",
+                                       low_samples, fm_req_valid, fm_rsp_ready, re_req_ready, re_px_valid, so_valid));
+        end
+        if (decode_running_sure) begin
+            if (fm_rsp_ready !== 1'b1)
+                report_error($sformatf("fm_rsp_ready is %b outside reset, must be 1", fm_rsp_ready));
+            if ($isunknown({fm_req_valid, so_valid, re_req_ready, re_px_valid}))
+                report_error("unknown value on a valid or ready output outside reset");
+        end
+    endtask
+
+    task automatic check_pass_through();
+        if (cycle > 2) begin
+            pt_checked++;
+            if (pt_out_valid !== pt_history_valid[1] || pt_out_addr !== pt_history_addr[1]
+                    || pt_out_data !== pt_history_data[1])
+                report_error($sformatf("pt_out (valid %b addr %h data %h) differs from pt_in two cycles before (valid %b addr %h data %h)",
+                                       pt_out_valid, pt_out_addr, pt_out_data,
+                                       pt_history_valid[1], pt_history_addr[1], pt_history_data[1]));
+        end
+        pt_history_valid[1] = pt_history_valid[0];
+        pt_history_addr[1] = pt_history_addr[0];
+        pt_history_data[1] = pt_history_data[0];
+        pt_history_valid[0] = pt_in_valid;
+        pt_history_addr[0] = pt_in_addr;
+        pt_history_data[0] = pt_in_data;
+    endtask
+
+    // FRAME-MEMORY CONTROLLER MODEL
+    task automatic accept_fetch_request(input longint address, input int beats);
+        fetch_request_t request;
+        longint slice;
+        longint slice_start;
+        longint slice_words = 2 * longint'(slice_stride);
+
+        fetch_requests++;
+        if (beats < 1 || beats > 4)
+            report_error($sformatf("fm_req_beats %0d at address %0d, must be 1 to 4", beats, address));
+        if (beats < 1)
+            beats = 1;
+
+        slice = -1;
+        if (address < frame_first_word || address + beats > frame_end_word || slice_words == 0) begin
+            report_error($sformatf("fm_req_addr %0d (%0d beats) outside the frame, words %0d to %0d",
+                                   address, beats, frame_first_word, frame_end_word - 1));
+        end else begin
+            slice = (address - frame_first_word) / slice_words;
+            slice_start = frame_first_word + slice * slice_words;
+            if (address + beats > slice_start + slice_words)
+                report_error($sformatf("fm request %0d+%0d crosses the end of slice %0d (words %0d to %0d)",
+                                       address, beats, slice, slice_start, slice_start + slice_words - 1));
+            if (address != slice_start) begin
+                if (fetch_continuation.exists(address)) begin
+                    fetch_continuation[address]--;
+                    if (fetch_continuation[address] == 0)
+                        fetch_continuation.delete(address);
+                end else begin
+                    report_error($sformatf("fm request at %0d does not continue a read of slice %0d in address order",
+                                           address, slice));
+                end
+            end
+            if (address + beats < slice_start + slice_words) begin
+                if (fetch_continuation.exists(address + beats))
+                    fetch_continuation[address + beats]++;
+                else
+                    fetch_continuation[address + beats] = 1;
+            end
+        end
+        if (address + beats > case_words)
+            report_error($sformatf("fm request %0d+%0d beyond the case's memory image of %0d words", address, beats, case_words));
+
+        trace($sformatf("fm request %0d+%0d, slice %0d", address, beats, slice));
+        request.address = 32'(address);
+        request.beats = 32'(beats);
+        request.slice = 32'(slice);
+        request.accept_cycle = 64'(cycle);
+        request.due_cycle = 64'(cycle + random_range(STREAM_MEMORY, memory_latency_min, memory_latency_max));
+        fetch_queue.push_back(request);
+    endtask
+
+    task automatic serve_frame_memory();
+        bit hold_beat = 1'b0;
+        int round_trip;
+        fetch_request_t head;
+
+        // Beat on the bus
+        if (fm_rsp_valid && rst_n) begin
+            if (fm_rsp_ready !== 1'b1) begin
+                hold_beat = 1'b1;
+            end else begin
+                head = fetch_queue[0];
+                if (fetch_beat == 0) begin
+                    round_trip = int'(cycle - longint'(head.accept_cycle));
+                    if (round_trip > round_trip_max)
+                        round_trip_max = round_trip;
+                    if (job_outstanding && !job_first_offered && round_trip > job_round_trip)
+                        job_round_trip = round_trip;
+                    if (so_gap_open && round_trip > gap_round_trip)
+                        gap_round_trip = round_trip;
+                    if (last_response_end_cycle == cycle - 1 && head.beats == 4 && last_response_beats == 4
+                            && int'(head.slice) == last_response_slice)
+                        back_to_back_bursts++;
+                end
+                fetch_beat++;
+                if (fetch_beat == int'(head.beats)) begin
+                    last_response_end_cycle = cycle;
+                    last_response_slice = int'(head.slice);
+                    last_response_beats = int'(head.beats);
+                    void'(fetch_queue.pop_front());
+                    fetch_beat = 0;
+                end
+            end
+        end
+
+        // Requests
+        if (fm_req_valid === 1'b1 && fm_req_ready && rst_n)
+            accept_fetch_request(longint'(fm_req_addr), int'(fm_req_beats));
+
+        // The controller's read channel is reset with rst_n
+        if (!rst_n) begin
+            fetch_queue.delete();
+            fetch_continuation.delete();
+            fetch_beat = 0;
+            memory_hold_remaining = 0;
+            hold_beat = 1'b0;
+        end
+
+        // Next response beat
+        if (!rst_n) begin
+            fm_rsp_valid <= 1'b0;
+        end else if (hold_beat) begin
+            fm_rsp_valid <= 1'b1;
+        end else if (memory_hold_remaining > 0) begin
+            memory_hold_remaining--;
+            fm_rsp_valid <= 1'b0;
+        end else if (fetch_queue.size() > 0 && longint'(fetch_queue[0].due_cycle) <= cycle + 1
+                     && !random_percent(STREAM_MEMORY, fetch_beat == 0 ? memory_gap_percent : memory_inner_gap_percent)) begin
+            longint word = longint'(fetch_queue[0].address) + fetch_beat;
+            fm_rsp_valid <= 1'b1;
+            fm_rsp_data <= word < case_words ? frame_memory[word] : {4{random_word(STREAM_MEMORY)}};
+            fm_rsp_last <= fetch_beat == int'(fetch_queue[0].beats) - 1;
+        end else begin
+            fm_rsp_valid <= 1'b0;
+            fm_rsp_data <= {4{random_word(STREAM_MEMORY)}};
+            fm_rsp_last <= random_word(STREAM_MEMORY) % 2;
+        end
+
+        // Stalls start only between responses and end in back-to-back bursts
+        if (rst_n && memory_hold_permille > 0 && memory_hold_remaining == 0 && fetch_beat == 0 && !hold_beat
+                && random_range(STREAM_MEMORY, 0, 999) < memory_hold_permille)
+            memory_hold_remaining = random_range(STREAM_MEMORY, memory_hold_min, memory_hold_max);
+
+        fm_req_ready <= random_percent(STREAM_MEMORY, memory_ready_percent);
+    endtask
+
+    // RE-ENCODER REQUESTS
+    task automatic serve_reencoder_requests();
+        if (!rst_n) begin
+            if (job_outstanding)
+                note($sformatf("re-encoder job for slice (%0d, %0d) dropped by the decode reset after %0d beats",
+                               job_row, job_column, job_beat));
+            job_outstanding = 1'b0;
+            job_before_next_frame = 1'b0;
+            request_offered = 1'b0;
+            return;
+        end
+
+        // re_req_ready is high exactly while no job is waiting or running
+        if (decode_running_sure && re_req_ready !== !job_outstanding) begin
+            if (job_outstanding)
+                report_error($sformatf("re_req_ready %b %0d cycles after the job for slice (%0d, %0d) was accepted",
+                                       re_req_ready, cycle - job_accept_cycle, job_row, job_column));
+            else
+                report_error($sformatf("re_req_ready %b with no job outstanding, %0d cycles after the last job's final beat was taken",
+                                       re_req_ready, cycle - job_end_cycle));
+        end
+
+        if (re_req_valid && re_req_ready === 1'b1) begin
+            if (!request_offered) begin
+                report_error("bench: re-encoder request accepted that was not offered");
+            end else begin
+                if (offered_request.immediate && cycle != offer_cycle + 1)
+                    report_error($sformatf("re-encoder request with scanout stopped taken %0d cycles after it was offered, must be taken at once",
+                                           cycle - offer_cycle));
+                if (offered_request.at_frame_end) begin
+                    if (cycle != frame_end_offer_cycle + 1 || !(so_valid && so_ready && so_in_frame && so_index == frame_beats - 1))
+                        report_error("bench: the frame-end re-encoder request did not meet the frame's last beat");
+                    job_before_next_frame = 1'b1;
+                end
+                job_outstanding = 1'b1;
+                job_row = int'(offered_request.row);
+                job_column = int'(offered_request.column) & 3;
+                trace($sformatf("job (%0d, %0d) accepted, scanout %s beat %0d", job_row, job_column,
+                                so_in_frame ? "at" : "between frames,", so_index));
+                job_beat = 0;
+                job_accept_cycle = cycle;
+                job_first_offered = 1'b0;
+                job_so_ready_low = 0;
+                job_round_trip = 0;
+            end
+            request_offered = 1'b0;
+        end
+    endtask
+
+    // SCANOUT SINK
+    task automatic close_slice_row_gap();
+        longint gap = cycle - so_gap_start;
+        longint bound;
+        so_gap_open = 1'b0;
+        if (so_gap_job) begin
+            bound = longint'(slice_width) * slice_height + 2 * gap_round_trip + 2 * PIPELINE_CYCLES + so_gap_px_ready_low;
+            holdoff_checks++;
+            if (gap > bound)
+                report_error($sformatf("re-encoder hold-off %0d cycles at beat %0d exceeds W*H + 2R + 2P + %0d (re_px_ready low) = %0d (R %0d)",
+                                       gap, so_index, so_gap_px_ready_low, bound, gap_round_trip));
+            else if (bound - gap < least_holdoff_margin)
+                least_holdoff_margin = int'(bound - gap);
+        end else if (so_gap_idle > 0) begin
+            report_error($sformatf("%0d idle cycles with so_ready high at the slice-row boundary before beat %0d, no re-encoder job ran",
+                                   so_gap_idle, so_index));
+        end
+    endtask
+
+    function automatic void report_idle_run();
+        if (so_idle_run > 0)
+            report_error($sformatf("%0d cycles with so_valid low and so_ready high inside frame %0d, before beat %0d%s",
+                                   so_idle_run, frames_done, so_idle_beat,
+                                   job_outstanding ? ", with a re-encoder job outstanding" : ""));
+        so_idle_run = 0;
+    endfunction
+
+    task automatic check_scanout();
+        bit first_offer;
+        logic [95:0] expected;
+        bit expected_row_end;
+
+        if (!rst_n) begin
+            if (so_in_frame)
+                note($sformatf("frame dropped by the decode reset at beat %0d", so_index));
+            report_idle_run();
+            so_in_frame = 1'b0;
+            so_gap_open = 1'b0;
+            so_index = 0;
+            frames_since_reset = 0;
+            frame_done_cycle.delete();
+            last_boundary_cycle = cycle;
+            return;
+        end
+
+        // Idle inside a frame, reported once for each run of idle cycles
+        if (so_in_frame && so_ready && so_valid !== 1'b1) begin
+            if (so_gap_open) begin
+                so_gap_idle++;
+            end else begin
+                if (so_idle_run == 0)
+                    so_idle_beat = so_index;
+                so_idle_run++;
+            end
+        end else if (so_valid === 1'b1 || !so_in_frame) begin
+            report_idle_run();
+        end
+
+        // A job's first beat must fall at a slice-row boundary
+        first_offer = job_outstanding && !job_first_offered && re_px_valid === 1'b1;
+        if (first_offer) begin
+            if (so_gap_open)
+                so_gap_job = 1'b1;
+            else if (so_in_frame)
+                report_error($sformatf("re-encoder job for slice (%0d, %0d) started inside a slice row, at beat %0d",
+                                       job_row, job_column, so_index));
+        end
+        if (so_gap_open) begin
+            if (re_px_ready !== 1'b1)
+                so_gap_px_ready_low++;
+            if (so_valid === 1'b1)
+                close_slice_row_gap();
+        end
+
+        if (so_valid === 1'b1 && so_ready) begin
+            if (!so_in_frame) begin
+                if (so_frame_start !== 1'b1)
+                    report_error($sformatf("scanout beat outside a frame without so_frame_start (frame %0d)", frames_done));
+                if (scanout_stop_cycle >= 0 && last_boundary_cycle > scanout_stop_cycle)
+                    report_error($sformatf("a frame started after scanout was stopped, at the frame boundary of cycle %0d",
+                                           last_boundary_cycle));
+                if (job_before_next_frame && !job_first_offered && job_outstanding)
+                    report_error("frame started before the re-encoder job requested at the previous frame's end");
+                job_before_next_frame = 1'b0;
+                so_in_frame = 1'b1;
+                so_index = 0;
+                frame_first_cycle = cycle;
+                trace($sformatf("frame %0d first beat", frames_done));
+            end else if (so_frame_start !== 1'b0) begin
+                report_error($sformatf("so_frame_start high inside a frame at beat %0d", so_index));
+            end
+
+            expected = expected_beats[so_index];
+            expected_row_end = (so_index + 1) % block_row_beats == 0;
+            if (so_data !== expected)
+                report_error($sformatf("so_data frame %0d beat %0d: %h, expected %h", frames_done, so_index, so_data, expected));
+            if (so_row_end !== expected_row_end)
+                report_error($sformatf("so_row_end %b at frame %0d beat %0d, expected %b", so_row_end, frames_done, so_index, expected_row_end));
+
+            so_index++;
+            if (so_index == frame_beats) begin
+                so_in_frame = 1'b0;
+                so_index = 0;
+                frames_done++;
+                frames_since_reset++;
+                frame_done_cycle.push_back(cycle);
+                last_frame_first_cycle = frame_first_cycle;
+                last_frame_last_cycle = cycle;
+                last_boundary_cycle = cycle;
+                trace($sformatf("frame %0d last beat", frames_done - 1));
+            end else if (so_index % slice_row_beats == 0) begin
+                trace($sformatf("slice row ends at beat %0d", so_index));
+                so_gap_open = 1'b1;
+                so_gap_start = cycle;
+                so_gap_idle = 0;
+                so_gap_px_ready_low = 0;
+                so_gap_job = 1'b0;
+                gap_round_trip = 0;
+            end
+        end
+    endtask
+
+    // RE-ENCODER SINK
+    task automatic check_reencoder_beats();
+        longint waited;
+        longint bound;
+        int frame_beat;
+
+        if (!rst_n)
+            return;
+
+        if (job_outstanding && !job_first_offered && !so_ready)
+            job_so_ready_low++;
+
+        if (re_px_valid === 1'b1 && !job_outstanding) begin
+            if (decode_running_sure)
+                report_error("re_px_valid high with no re-encoder job outstanding");
+            return;
+        end
+        if (!job_outstanding)
+            return;
+
+        // Wait bound, at the first beat offered
+        if (re_px_valid === 1'b1 && !job_first_offered) begin
+            job_first_offered = 1'b1;
+            trace($sformatf("job (%0d, %0d) first beat offered, scanout %s beat %0d%s", job_row, job_column,
+                            so_in_frame ? "at" : "between frames,", so_index, so_gap_open ? " (slice-row gap)" : ""));
+            waited = cycle - job_accept_cycle;
+            bound = longint'(slice_width) * slice_height + job_round_trip + PIPELINE_CYCLES + job_so_ready_low;
+            if (waited > bound)
+                report_error($sformatf("re-encoder job (%0d, %0d): first beat %0d cycles after acceptance, bound W*H + R + P + %0d (so_ready low) = %0d (R %0d)",
+                                       job_row, job_column, waited, job_so_ready_low, bound, job_round_trip));
+            else if (bound - waited < least_wait_margin)
+                least_wait_margin = int'(bound - waited);
+        end
+
+        if (re_px_valid === 1'b1 && re_px_ready) begin
+            frame_beat = job_frame_beat(job_row, job_column, job_beat);
+            if (frame_beat >= frame_beats) begin
+                report_error($sformatf("bench: job (%0d, %0d) beat %0d lies outside the frame", job_row, job_column, job_beat));
+            end else if (re_px_data !== expected_beats[frame_beat]) begin
+                report_error($sformatf("re_px_data job (%0d, %0d) beat %0d: %h, expected %h (frame beat %0d)",
+                                       job_row, job_column, job_beat, re_px_data, expected_beats[frame_beat], frame_beat));
+            end
+            if (re_px_last !== (job_beat == job_beats - 1))
+                report_error($sformatf("re_px_last %b on job (%0d, %0d) beat %0d of %0d",
+                                       re_px_last, job_row, job_column, job_beat, job_beats));
+            job_beat++;
+            if (job_beat == job_beats || re_px_last === 1'b1) begin
+                job_outstanding = 1'b0;
+                job_end_cycle = cycle;
+                trace($sformatf("job (%0d, %0d) last beat taken", job_row, job_column));
+                jobs_done++;
+            end
+        end
+    endtask
+
+    // Once valid is high, it stays high with the payload unchanged until the transfer
+    task automatic check_handshake_stability();
+        logic [32:0] fm_payload = {fm_req_addr, fm_req_beats};
+        logic [97:0] so_payload = {so_data, so_frame_start, so_row_end};
+        logic [96:0] re_payload = {re_px_data, re_px_last};
+
+        if (rst_n && decode_running_sure) begin
+            if (previous_fm_req_valid && !previous_fm_req_ready
+                    && (fm_req_valid !== 1'b1 || fm_payload !== previous_fm_req_payload))
+                report_error("fm_req_valid dropped or fm_req payload changed before the request was accepted");
+            if (previous_so_valid && !previous_so_ready
+                    && (so_valid !== 1'b1 || so_payload !== previous_so_payload))
+                report_error($sformatf("so_valid dropped or so_ payload changed before beat %0d was taken", so_index));
+            if (previous_re_px_valid && !previous_re_px_ready
+                    && (re_px_valid !== 1'b1 || re_payload !== previous_re_px_payload))
+                report_error("re_px_valid dropped or re_px_ payload changed before the beat was taken");
+        end
+        previous_fm_req_valid = fm_req_valid === 1'b1;
+        previous_fm_req_ready = fm_req_ready;
+        previous_fm_req_payload = fm_payload;
+        previous_so_valid = so_valid === 1'b1;
+        previous_so_ready = so_ready;
+        previous_so_payload = so_payload;
+        previous_re_px_valid = re_px_valid === 1'b1;
+        previous_re_px_ready = re_px_ready;
+        previous_re_px_payload = re_payload;
+    endtask
+
+    task automatic drive_decode_inputs();
+        bit so_ready_next;
+        bit frame_end_pending;
+
+        // rst_n
+        if (decode_reset_remaining > 0) begin
+            decode_reset_remaining--;
+            rst_n_next = 1'b0;
+        end else begin
+            rst_n_next = 1'b1;
+        end
+        rst_n <= rst_n_next;
+
+        // so_ready, with the frame's last beat held for a frame-end request
+        frame_end_pending = request_queue.size() > 0 && request_queue[0].at_frame_end && !request_offered
+                            && so_in_frame && so_index == frame_beats - 1;
+        if (so_ready_low_remaining > 0) begin
+            so_ready_low_remaining--;
+            so_ready_next = 1'b0;
+        end else begin
+            so_ready_next = random_percent(STREAM_SCANOUT, so_ready_percent);
+        end
+        if (frame_end_pending)
+            so_ready_next = so_valid === 1'b1 && !so_ready && !job_outstanding;
+        so_ready <= so_ready_next;
+
+        // re_px_ready
+        if (re_px_ready_low_remaining > 0) begin
+            re_px_ready_low_remaining--;
+            re_px_ready <= 1'b0;
+        end else begin
+            re_px_ready <= random_percent(STREAM_REENCODER, re_px_ready_percent);
+        end
+
+        // Re-encoder request, offered only while its port is out of reset
+        if (!rst_n_next) begin
+            re_req_valid <= 1'b0;
+            request_offered = 1'b0;
+        end else if (!request_offered && request_queue.size() > 0
+                     && (!request_queue[0].at_frame_end || so_ready_next && frame_end_pending)) begin
+            offered_request = request_queue.pop_front();
+            request_offered = 1'b1;
+            offer_cycle = cycle;
+            if (offered_request.at_frame_end)
+                frame_end_offer_cycle = cycle;
+            re_req_valid <= 1'b1;
+            re_req_slice_row <= offered_request.row;
+            re_req_slice_col <= offered_request.column;
+        end else if (!request_offered) begin
+            re_req_valid <= 1'b0;
+            re_req_slice_row <= 12'(random_word(STREAM_REENCODER));
+            re_req_slice_col <= 3'(random_word(STREAM_REENCODER));
+        end
+
+        // Pass-through runs in every state
+        pt_in_valid <= random_percent(STREAM_PASS_THROUGH, pt_valid_percent);
+        pt_in_addr <= 24'(random_word(STREAM_PASS_THROUGH));
+        pt_in_data <= {random_word(STREAM_PASS_THROUGH), random_word(STREAM_PASS_THROUGH),
+                       random_word(STREAM_PASS_THROUGH), random_word(STREAM_PASS_THROUGH),
+                       random_word(STREAM_PASS_THROUGH), random_word(STREAM_PASS_THROUGH),
+                       random_word(STREAM_PASS_THROUGH), random_word(STREAM_PASS_THROUGH)};
+    endtask
+
+    // FABRIC DOMAIN MONITOR
+    bit fabric_reset_seen = 1'b0;
+
+    always @(posedge hclk) begin
+        if (!run_finished) begin
+            if (fabric_reset_seen) begin
+                if (ahb_hreadyout !== 1'b1)
+                    report_error($sformatf("ahb_hreadyout %b, must stay high (hresetn %b)", ahb_hreadyout, hresetn));
+                if (ahb_hresp !== 1'b0)
+                    report_error($sformatf("ahb_hresp %b, must stay low (OKAY)", ahb_hresp));
+            end
+            if (hresetn === 1'b0)
+                fabric_reset_seen = 1'b1;
+        end
+    end
+
+    // AHB-LITE MASTER
+    // One process owns the bus. A request is a sequence of single transfers, run
+    // pipelined with one address phase a cycle. With a reset pulse, hresetn is low
+    // at exactly one hclk edge and the first address phase falls in the first cycle
+    // after it rises. Inputs change 1 ns after the edge and read data is taken in
+    // the middle of the data phase, because assignments from initial processes are
+    // blocking in Verilator.
+    localparam int MAX_SEQUENCE = 64;
+    bit           sequence_write [0:MAX_SEQUENCE-1];
+    logic [11:0]  sequence_address [0:MAX_SEQUENCE-1];
+    logic [31:0]  sequence_wdata [0:MAX_SEQUENCE-1];
+    logic [31:0]  sequence_rdata [0:MAX_SEQUENCE-1];
+    longint       sequence_cycle [0:MAX_SEQUENCE-1];   // clk cycle at each read
+    int sequence_count = 0;
+    bit sequence_reset = 1'b0;
+    bit sequence_start = 1'b0;
+
+    task automatic ahb_drive_idle();
+        bit selected = random_percent(STREAM_FABRIC, 50);
+        ahb_hsel = selected;
+        ahb_htrans = selected ? 2'b00 : 2'(random_range(STREAM_FABRIC, 0, 3));
+        ahb_hwrite = random_percent(STREAM_FABRIC, 50);
+        ahb_haddr = 12'(random_range(STREAM_FABRIC, 0, 9) * 4);
+        ahb_hsize = 3'b010;
+        ahb_hburst = 3'b000;
+    endtask
+
+    initial begin : ahb_master
+        // Power-up: one hclk edge with hresetn low
+        @(posedge hclk);
+        #1.0;
+        hresetn = 1'b1;
+        forever begin
+            wait (sequence_start);
+            @(posedge hclk);
+            #1.0;
+            if (sequence_reset) begin
+                hresetn = 1'b0;
+                ahb_drive_idle();
+                @(posedge hclk);
+                #1.0;
+                hresetn = 1'b1;
+                trace("hresetn pulsed for one hclk cycle");
+            end
+            for (int step = 0; step <= sequence_count; step++) begin
+                if (step < sequence_count) begin
+                    ahb_hsel = 1'b1;
+                    ahb_htrans = 2'b10;
+                    ahb_hwrite = sequence_write[step];
+                    ahb_haddr = sequence_address[step];
+                    ahb_hsize = sequence_write[step] ? 3'(random_range(STREAM_FABRIC, 0, 2)) : 3'b010;
+                    ahb_hburst = 3'b000;
+                    ahb_hprot = 4'(random_word(STREAM_FABRIC));
+                end else begin
+                    ahb_drive_idle();
+                end
+                if (step >= 1 && sequence_write[step - 1])
+                    ahb_hwdata = sequence_wdata[step - 1];
+                else
+                    ahb_hwdata = random_word(STREAM_FABRIC);
+                if (step >= 1) begin
+                    #2.0;
+                    sequence_rdata[step - 1] = ahb_hrdata;
+                    sequence_cycle[step - 1] = cycle;
+                end
+                @(posedge hclk);
+                #1.0;
+            end
+            sequence_start = 1'b0;
+        end
+    end
+
+    task automatic ahb_run(input int count, input bit pulse_reset);
+        sequence_count = count;
+        sequence_reset = pulse_reset;
+        sequence_start = 1'b1;
+        wait (!sequence_start);
+    endtask
+
+    task automatic write_register(input logic [11:0] address, input logic [31:0] value);
+        sequence_write[0] = 1'b1;
+        sequence_address[0] = address;
+        sequence_wdata[0] = value;
+        ahb_run(1, 1'b0);
+    endtask
+
+    task automatic read_register(input logic [11:0] address, output logic [31:0] value);
+        sequence_write[0] = 1'b0;
+        sequence_address[0] = address;
+        ahb_run(1, 1'b0);
+        value = sequence_rdata[0];
+    endtask
+
+    task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+        logic [31:0] value;
+        read_register(address, value);
+        if (value !== expected)
+            report_error($sformatf("%s: register %03h reads %h, expected %h", what, address, value, expected));
+    endtask
+
+    task automatic pulse_fabric_reset();
+        ahb_run(0, 1'b1);
+    endtask
+
+    task automatic wait_hclk(input int count);
+        repeat (count) @(posedge hclk);
+    endtask
+
+    // TEST HELPERS
+    task automatic wait_clk(input int count);
+        repeat (count) @(negedge clk);
+    endtask
+
+    task automatic wait_decode_running();
+        while (!decode_running_sure)
+            @(negedge clk);
+    endtask
+
+    task automatic decode_reset(input int cycles);
+        @(negedge clk);
+        decode_reset_remaining = cycles;
+        @(negedge clk);
+    endtask
+
+    task automatic check_reset_values(input string what);
+        expect_register(CONTROL, 32'd0, what);
+        expect_register(ERRORS, 32'd0, what);
+        expect_register(FRAME_COUNT, 32'd0, what);
+        expect_register(PANEL_WIDTH, 32'd1440, what);
+        expect_register(PANEL_HEIGHT, 32'd3200, what);
+        expect_register(SLICE_HEIGHT, 32'd20, what);
+        expect_register(BITS_PER_PIXEL, 32'd96, what);
+        expect_register(FRAME_BASE, 32'd0, what);
+        expect_register(STATUS, 32'd0, what);
+        expect_register(12'h024, 32'd0, {what, ", unlisted address"});
+        expect_register(12'hFFC, 32'd0, {what, ", unlisted address"});
+    endtask
+
+    task automatic program_case();
+        write_register(PANEL_WIDTH, panel_width);
+        write_register(PANEL_HEIGHT, panel_height);
+        write_register(SLICE_HEIGHT, slice_height);
+        write_register(BITS_PER_PIXEL, bits_per_pixel);
+        write_register(FRAME_BASE, frame_base);
+        check_programmed("programmed geometry");
+        // Writes reach the decode domain within 24 hclk cycles and must land before the enable
+        wait_hclk(WRITE_CROSSING_HCLK);
+    endtask
+
+    task automatic check_programmed(input string what);
+        expect_register(PANEL_WIDTH, panel_width, what);
+        expect_register(PANEL_HEIGHT, panel_height, what);
+        expect_register(SLICE_HEIGHT, slice_height, what);
+        expect_register(BITS_PER_PIXEL, bits_per_pixel, what);
+        expect_register(FRAME_BASE, frame_base, what);
+    endtask
+
+    task automatic start_scanout();
+        scanout_stop_cycle = -1;
+        write_register(CONTROL, 32'd1);
+    endtask
+
+    // After the write has crossed, the frame in progress may finish but no other may start
+    task automatic stop_scanout();
+        write_register(CONTROL, 32'd0);
+        @(negedge clk);
+        scanout_stop_cycle = cycle + hclk_in_clk(WRITE_CROSSING_HCLK);
+        trace($sformatf("CONTROL.enable cleared, no frame may start after a boundary past cycle %0d", scanout_stop_cycle));
+    endtask
+
+    // A frame begun before the stop may still show its first beat late. The wait ends
+    // after a quiet spell, and the sink judges every frame start.
+    task automatic wait_scanout_stopped();
+        int quiet = 0;
+        while (cycle <= scanout_stop_cycle)
+            @(negedge clk);
+        while (quiet < 1000) begin
+            @(negedge clk);
+            if (so_in_frame || so_valid === 1'b1)
+                quiet = 0;
+            else
+                quiet++;
+        end
+    endtask
+
+    task automatic wait_frames(input longint count);
+        longint target = frames_done + count;
+        while (frames_done < target)
+            @(negedge clk);
+    endtask
+
+    task automatic wait_jobs_done();
+        while (job_outstanding || request_offered || request_queue.size() > 0)
+            @(negedge clk);
+    endtask
+
+    // Inside a slice row, between a third and two thirds of it
+    task automatic wait_mid_slice_row();
+        while (!(so_in_frame && !so_gap_open && so_index % slice_row_beats >= slice_row_beats / 3
+                 && so_index % slice_row_beats < 2 * slice_row_beats / 3 + 1))
+            @(negedge clk);
+    endtask
+
+    task automatic queue_request(input int row, input int column, input bit at_frame_end, input bit immediate);
+        reencoder_request_t request;
+        request.row = 12'(row);
+        request.column = 3'(column);
+        request.at_frame_end = at_frame_end;
+        request.immediate = immediate;
+        request_queue.push_back(request);
+    endtask
+
+    task automatic run_job(input int row, input int column, input bit immediate);
+        @(negedge clk);
+        queue_request(row, column, 1'b0, immediate);
+        wait_jobs_done();
+    endtask
+
+    task automatic expect_status_busy(input bit busy, input string what);
+        logic [31:0] value;
+        read_register(STATUS, value);
+        if (value[0] !== busy || value[31:2] !== '0)
+            report_error($sformatf("%s: STATUS %h, busy must be %b", what, value, busy));
+    endtask
+
+    task automatic expect_errors(input int mask, input string what);
+        expect_register(ERRORS, mask, what);
+    endtask
+
+    task automatic expect_frame_count(input string what);
+        logic [31:0] value;
+        read_register(FRAME_COUNT, value);
+        if (value !== 32'(frames_since_reset & 16'hFFFF))
+            report_error($sformatf("%s: FRAME_COUNT %0d, %0d frames completed since the decode reset",
+                                   what, value, frames_since_reset));
+    endtask
+
+    task automatic set_memory(input int ready, input int latency_min, input int latency_max,
+                              input int gap, input int inner_gap);
+        memory_ready_percent = ready;
+        memory_latency_min = latency_min;
+        memory_latency_max = latency_max;
+        memory_gap_percent = gap;
+        memory_inner_gap_percent = inner_gap;
+    endtask
+
+    function automatic int random_slice_row();
+        return random_range(STREAM_TEST, 0, slice_rows - 1);
+    endfunction
+
+    function automatic int frame_cycles_estimate(input int frames);
+        return frames * (frame_beats * 100 / (so_ready_percent > 10 ? so_ready_percent : 10) + 4000);
+    endfunction
+
+    task automatic extend_watchdog(input longint cycles);
+        watchdog_cycles = cycle + cycles;
+    endtask
+
+    // TESTS
+    task automatic test_modes();
+        load_case("modes");
+        program_case();
+        set_memory(85, 4, 40, 10, 5);
+        so_ready_percent = 75;
+        re_px_ready_percent = 80;
+        extend_watchdog(frame_cycles_estimate(4) + 20000);
+
+        start_scanout();
+        while (!so_in_frame)
+            @(negedge clk);
+        expect_status_busy(1'b1, "during a frame");
+        wait_frames(3);
+        stop_scanout();
+        wait_scanout_stopped();
+        expect_status_busy(1'b0, "after scanout stopped");
+        expect_errors(0, "clean stream");
+        expect_frame_count("after three frames");
+    endtask
+
+    task automatic test_geometry();
+        string cases [2] = '{"geom_h2", "geom_h20"};
+        foreach (cases[i]) begin
+            load_case(cases[i]);
+            program_case();
+            set_memory(90, 4, 30, 5, 0);
+            so_ready_percent = 90;
+            extend_watchdog(frame_cycles_estimate(3) + 20000);
+            start_scanout();
+            wait_frames(2);
+            stop_scanout();
+            wait_scanout_stopped();
+            expect_errors(0, {cases[i], " clean stream"});
+            check_programmed({cases[i], " geometry kept"});
+        end
+    endtask
+
+    task automatic test_bpp12();
+        load_case("bpp12");
+        program_case();
+        set_memory(70, 2, 80, 0, 0);
+        memory_hold_permille = 6;
+        memory_hold_min = 30;
+        memory_hold_max = 150;
+        so_ready_percent = 95;
+        extend_watchdog(frame_cycles_estimate(3) + 20000);
+        start_scanout();
+        wait_frames(2);
+        stop_scanout();
+        wait_scanout_stopped();
+        expect_errors(0, "clean stream");
+        note($sformatf("%0d fetch requests, round trip up to %0d cycles, %0d back-to-back 4-beat bursts to one slice",
+                       fetch_requests, round_trip_max, back_to_back_bursts));
+        if (back_to_back_bursts == 0)
+            report_error("no back-to-back 4-beat responses to one slice were produced, the run misses its purpose");
+    endtask
+
+    task automatic test_reencoder();
+        int row;
+        load_case("modes");
+        program_case();
+        set_memory(100, 24, 24, 0, 0);
+        so_ready_percent = 100;
+        re_px_ready_percent = 100;
+        extend_watchdog(frame_cycles_estimate(6) + 12 * (job_beats + 2000));
+
+        // Scanout stopped
+        row = random_slice_row();
+        run_job(row, 1, 1'b1);
+        re_px_ready_percent = 40;
+        run_job(slice_rows - 1, 6, 1'b1);
+        re_px_ready_percent = 100;
+        @(negedge clk);
+        queue_request(0, 3, 1'b0, 1'b1);
+        while (!(job_outstanding && job_first_offered))
+            @(negedge clk);
+        re_px_ready_low_remaining = 200;
+        expect_status_busy(1'b1, "during a re-encoder job");
+        wait_jobs_done();
+
+        // Back to back with scanout stopped
+        @(negedge clk);
+        queue_request(random_slice_row(), 0, 1'b0, 1'b1);
+        queue_request(random_slice_row(), 2, 1'b0, 1'b0);
+        wait_jobs_done();
+        note($sformatf("%0d jobs with scanout stopped", jobs_done));
+
+        // During frames
+        start_scanout();
+        wait_mid_slice_row();
+        queue_request(random_slice_row(), 1, 1'b0, 1'b0);
+        while (!job_outstanding)
+            @(negedge clk);
+        so_ready_low_remaining = 150;
+        wait_jobs_done();
+
+        wait_mid_slice_row();
+        queue_request(random_slice_row(), 7, 1'b0, 1'b0);
+        while (!(job_outstanding && job_first_offered))
+            @(negedge clk);
+        re_px_ready_low_remaining = 150;
+        wait_jobs_done();
+
+        wait_mid_slice_row();
+        queue_request(random_slice_row(), 2, 1'b0, 1'b0);
+        queue_request(random_slice_row(), 0, 1'b0, 1'b0);
+        wait_jobs_done();
+
+        // Request and the frame's last beat in the same cycle
+        @(negedge clk);
+        queue_request(random_slice_row(), 3, 1'b1, 1'b0);
+        wait_jobs_done();
+        wait_frames(1);
+
+        stop_scanout();
+        wait_scanout_stopped();
+        expect_errors(0, "clean stream");
+        note($sformatf("%0d jobs, %0d hold-off checks, least margin %0d cycles on the wait and %0d on the hold-off, R up to %0d",
+                       jobs_done, holdoff_checks, least_wait_margin, least_holdoff_margin, round_trip_max));
+        if (jobs_done != 10)
+            report_error($sformatf("%0d re-encoder jobs completed, 10 were requested", jobs_done));
+    endtask
+
+    task automatic test_reset_decode();
+        logic [31:0] value;
+        longint jobs_before;
+        load_case("modes");
+        program_case();
+        set_memory(85, 4, 40, 5, 0);
+        so_ready_percent = 90;
+        extend_watchdog(frame_cycles_estimate(6) + 8 * (job_beats + 2000) + 20000);
+
+        // Long pulse in a frame, with a job waiting for the slice-row boundary
+        start_scanout();
+        wait_frames(1);
+        wait_mid_slice_row();
+        queue_request(random_slice_row(), 2, 1'b0, 1'b0);
+        while (!job_outstanding)
+            @(negedge clk);
+        decode_reset(200);
+        queue_request(random_slice_row(), 1, 1'b0, 1'b0);
+        wait_clk(40);
+        read_register(STATUS, value);
+        if (value[1] !== 1'b1)
+            report_error($sformatf("STATUS %h during the decode reset, bit 1 must be 1", value));
+        while (rst_n !== 1'b1)
+            @(negedge clk);
+        if (!request_offered)
+            report_error("bench: re-encoder request not offered in the first cycle after rst_n rose");
+        wait_decode_running();
+        wait_hclk(STATUS_CROSSING_HCLK + 2);
+        read_register(STATUS, value);
+        if (value[1] !== 1'b0)
+            report_error($sformatf("STATUS %h after the decode reset, bit 1 must be 0", value));
+        read_register(FRAME_COUNT, value);
+        if (value > frames_since_reset)
+            report_error($sformatf("FRAME_COUNT %0d after the decode reset, %0d frames completed since", value, frames_since_reset));
+        expect_register(CONTROL, 1, "CONTROL kept through the decode reset");
+        check_programmed("geometry kept through the decode reset");
+        wait_jobs_done();
+        wait_frames(2);
+
+        // Shortest pulse during a job with scanout stopped
+        stop_scanout();
+        wait_scanout_stopped();
+        jobs_before = jobs_done;
+        @(negedge clk);
+        queue_request(random_slice_row(), 3, 1'b0, 1'b1);
+        while (!(job_outstanding && job_beat >= 8))
+            @(negedge clk);
+        decode_reset(SHORTEST_RESET);
+        queue_request(random_slice_row(), 0, 1'b0, 1'b0);
+        while (rst_n !== 1'b1)
+            @(negedge clk);
+        if (!request_offered)
+            report_error("bench: re-encoder request not offered in the first cycle after rst_n rose");
+        wait_jobs_done();
+        if (jobs_done != jobs_before + 1)
+            report_error("re-encoder job after the shortest decode reset did not complete");
+        expect_frame_count("FRAME_COUNT with scanout stopped");
+
+        // Shortest pulse in a frame
+        start_scanout();
+        wait_mid_slice_row();
+        decode_reset(SHORTEST_RESET);
+        queue_request(random_slice_row(), 1, 1'b0, 1'b0);
+        wait_jobs_done();
+        wait_frames(1);
+        stop_scanout();
+        wait_scanout_stopped();
+        expect_frame_count("FRAME_COUNT after the frames");
+        expect_errors(0, "clean stream");
+    endtask
+
+    task automatic test_reset_fabric();
+        load_case("modes");
+        extend_watchdog(frame_cycles_estimate(4) + 30000);
+
+        // Register file
+        write_register(PANEL_WIDTH, 32'hFFFF_FFFF);
+        write_register(PANEL_HEIGHT, 32'hFFFF_FFFF);
+        write_register(SLICE_HEIGHT, 32'hFFFF_FFFF);
+        write_register(BITS_PER_PIXEL, 32'hFFFF_FFFF);
+        write_register(FRAME_BASE, 32'hFFFF_FFFF);
+        write_register(CONTROL, 32'hFFFF_FFFE);
+        write_register(STATUS, 32'hFFFF_FFFF);
+        write_register(FRAME_COUNT, 32'hFFFF_FFFF);
+        write_register(12'h024, 32'hFFFF_FFFF);
+        expect_register(PANEL_WIDTH, 32'h0000_0FFF, "PANEL_WIDTH width");
+        expect_register(PANEL_HEIGHT, 32'h0000_0FFF, "PANEL_HEIGHT width");
+        expect_register(SLICE_HEIGHT, 32'h0000_0FFF, "SLICE_HEIGHT width");
+        expect_register(BITS_PER_PIXEL, 32'h0000_00FF, "BITS_PER_PIXEL width");
+        expect_register(FRAME_BASE, 32'h00FF_FFFF, "FRAME_BASE width");
+        expect_register(CONTROL, 32'd0, "CONTROL reserved bits");
+        expect_register(STATUS, 32'd0, "STATUS read-only");
+        expect_register(FRAME_COUNT, 32'd0, "FRAME_COUNT read-only");
+        expect_register(12'h024, 32'd0, "unlisted address");
+
+        // A read right behind a write to the same register returns the new value
+        sequence_write[0] = 1'b1; sequence_address[0] = FRAME_BASE; sequence_wdata[0] = 32'h0012_3456;
+        sequence_write[1] = 1'b0; sequence_address[1] = FRAME_BASE;
+        sequence_write[2] = 1'b1; sequence_address[2] = PANEL_HEIGHT; sequence_wdata[2] = 32'h0000_0A5A;
+        sequence_write[3] = 1'b0; sequence_address[3] = PANEL_HEIGHT;
+        ahb_run(4, 1'b0);
+        if (sequence_rdata[1] !== 32'h0012_3456 || sequence_rdata[3] !== 32'h0000_0A5A)
+            report_error($sformatf("read right after a write returned %h and %h, expected 00123456 and 00000a5a",
+                                   sequence_rdata[1], sequence_rdata[3]));
+
+        program_case();
+        set_memory(90, 4, 30, 5, 0);
+        so_ready_percent = 90;
+        start_scanout();
+        wait_frames(1);
+        wait_mid_slice_row();
+
+        // One-cycle pulse in a frame, then a write and a read right after it
+        sequence_write[0] = 1'b1; sequence_address[0] = FRAME_BASE; sequence_wdata[0] = 32'h00AB_CDEF;
+        sequence_write[1] = 1'b0; sequence_address[1] = PANEL_WIDTH;
+        sequence_write[2] = 1'b0; sequence_address[2] = FRAME_BASE;
+        ahb_run(3, 1'b1);
+        @(negedge clk);
+        scanout_stop_cycle = cycle + hclk_in_clk(WRITE_CROSSING_HCLK);
+        if (sequence_rdata[1] !== 32'd1440)
+            report_error($sformatf("PANEL_WIDTH read right after hresetn: %h, reset value 1440 expected", sequence_rdata[1]));
+        if (sequence_rdata[2] !== 32'h00AB_CDEF)
+            report_error($sformatf("FRAME_BASE written in the first cycle after hresetn reads %h", sequence_rdata[2]));
+        expect_register(CONTROL, 32'd0, "after hresetn");
+        expect_register(ERRORS, 32'd0, "after hresetn");
+        expect_register(PANEL_WIDTH, 32'd1440, "after hresetn");
+        expect_register(PANEL_HEIGHT, 32'd3200, "after hresetn");
+        expect_register(SLICE_HEIGHT, 32'd20, "after hresetn");
+        expect_register(BITS_PER_PIXEL, 32'd96, "after hresetn");
+        if (!so_in_frame && frames_done < 2)
+            report_error("the frame in progress did not finish after hresetn");
+        wait_scanout_stopped();
+        if (frames_done < 2)
+            report_error("the frame in progress at hresetn did not complete");
+        expect_status_busy(1'b0, "after the frame that hresetn stopped");
+
+        // Second pulse, a read first
+        sequence_write[0] = 1'b0; sequence_address[0] = FRAME_BASE;
+        sequence_write[1] = 1'b1; sequence_address[1] = PANEL_WIDTH; sequence_wdata[1] = 32'd640;
+        ahb_run(2, 1'b1);
+        if (sequence_rdata[0] !== 32'd0)
+            report_error($sformatf("FRAME_BASE read in the first cycle after hresetn: %h, reset value 0 expected", sequence_rdata[0]));
+        expect_register(PANEL_WIDTH, 32'd640, "PANEL_WIDTH written right after hresetn");
+
+        // Recovery
+        program_case();
+        start_scanout();
+        wait_frames(1);
+        stop_scanout();
+        wait_scanout_stopped();
+        expect_errors(0, "clean stream");
+    endtask
+
+    task automatic test_frame_count();
+        longint target;
+        longint previous = 0;
+        longint low_cycle;
+        longint high_cycle;
+        longint low_count;
+        longint high_count;
+        int reads = 0;
+        int window = hclk_in_clk(STATUS_CROSSING_HCLK + 2) + 16;
+
+        load_case("geom_h2");
+        program_case();
+        set_memory(100, 8, 8, 0, 0);
+        so_ready_percent = 100;
+        target = 40000 / (frame_beats + 200);
+        if (target < 18)
+            target = 18;
+        if (target > 40)
+            target = 40;
+        extend_watchdog(frame_cycles_estimate(int'(target) + 2) + 20000);
+
+        start_scanout();
+        while (frames_done < target) begin
+            for (int i = 0; i < 16; i++) begin
+                sequence_write[i] = 1'b0;
+                sequence_address[i] = FRAME_COUNT;
+            end
+            ahb_run(16, 1'b0);
+            for (int i = 0; i < 16; i++) begin
+                // Old or new count of the read's window, never another value
+                high_cycle = sequence_cycle[i];
+                low_cycle = high_cycle - hclk_in_clk(2) - window;
+                low_count = 0;
+                high_count = 0;
+                foreach (frame_done_cycle[k]) begin
+                    if (frame_done_cycle[k] <= low_cycle)
+                        low_count++;
+                    if (frame_done_cycle[k] <= high_cycle + 8)
+                        high_count++;
+                end
+                if (sequence_rdata[i] < low_count || sequence_rdata[i] > high_count || sequence_rdata[i] < previous)
+                    report_error($sformatf("FRAME_COUNT read %0d while the count went from %0d to %0d (previous read %0d)",
+                                           sequence_rdata[i], low_count, high_count, previous));
+                previous = sequence_rdata[i];
+                reads++;
+            end
+        end
+        stop_scanout();
+        wait_scanout_stopped();
+        expect_frame_count("FRAME_COUNT after the frames");
+        note($sformatf("%0d FRAME_COUNT reads over %0d frames", reads, frames_done));
+    endtask
+
+    task automatic test_errors();
+        string cases [3] = '{"err_mode", "err_width", "err_underflow"};
+        foreach (cases[i]) begin
+            load_case(cases[i]);
+            program_case();
+            set_memory(90, 4, 30, 5, 0);
+            so_ready_percent = 90;
+            extend_watchdog(frame_cycles_estimate(3) + 4 * (job_beats + 2000) + 20000);
+            start_scanout();
+            while (!so_in_frame)
+                @(negedge clk);
+            stop_scanout();
+            wait_scanout_stopped();
+            wait_hclk(STATUS_CROSSING_HCLK + 2);
+            expect_errors(expected_error_mask, {cases[i], " sticky bits"});
+
+            run_job(random_slice_row(), random_range(STREAM_TEST, 0, 3), 1'b1);
+            wait_hclk(STATUS_CROSSING_HCLK + 2);
+            expect_errors(expected_error_mask, {cases[i], " sticky bits after a job"});
+
+            if (cases[i] == "err_underflow") begin
+                pulse_fabric_reset();
+                expect_errors(0, "ERRORS right after hresetn");
+                wait_hclk(2 * CLEAR_CROSSING_HCLK);
+                expect_errors(0, "ERRORS after hresetn");
+            end else begin
+                write_register(ERRORS, ~expected_error_mask & 7);
+                wait_hclk(CLEAR_CROSSING_HCLK);
+                expect_errors(expected_error_mask, {cases[i], " after clearing the other bits"});
+                write_register(ERRORS, expected_error_mask);
+                wait_hclk(CLEAR_CROSSING_HCLK);
+                expect_errors(0, {cases[i], " after clearing its bits"});
+            end
+        end
+    endtask
+
+    task automatic test_workload();
+        longint cycles;
+        real pixels_per_ns;
+        load_case("workload");
+        program_case();
+        set_memory(100, 32, 32, 0, 0);
+        so_ready_percent = 100;
+        extend_watchdog(frame_cycles_estimate(2) + 20000);
+        if (slice_rows < 2)
+            report_error("the workload case has fewer than two slice rows");
+        start_scanout();
+        wait_frames(1);
+        stop_scanout();
+        cycles = last_frame_last_cycle - last_frame_first_cycle + 1;
+        pixels_per_ns = 4.0 * frame_beats / (cycles * clk_period_ns);
+        $display("FIGURE gpixel_per_s %0.4f", pixels_per_ns);
+        $display("FIGURE cycles %0d", cycles);
+        if (pixels_per_ns < 4.0)
+            report_error($sformatf("throughput %0.4f Gpixel/s below 4.0 (%0d beats in %0d cycles)", pixels_per_ns, frame_beats, cycles));
+        wait_scanout_stopped();
+        expect_errors(0, "clean stream");
+    endtask
+
+    task automatic test_reset_both();
+        load_case("modes");
+        program_case();
+        set_memory(90, 4, 30, 5, 0);
+        so_ready_percent = 90;
+        extend_watchdog(frame_cycles_estimate(4) + 30000);
+        start_scanout();
+        wait_frames(1);
+        wait_mid_slice_row();
+
+        scanout_stop_cycle = cycle;
+        fork
+            decode_reset(SHORTEST_RESET);
+            pulse_fabric_reset();
+        join
+        wait_decode_running();
+        wait_clk(hclk_in_clk(2 * WRITE_CROSSING_HCLK));
+        if (so_in_frame || frames_since_reset != 0)
+            report_error("scanout ran after both resets");
+        wait_hclk(STATUS_CROSSING_HCLK + 2);
+        check_reset_values("after both resets");
+
+        program_case();
+        start_scanout();
+        wait_frames(1);
+        stop_scanout();
+        wait_scanout_stopped();
+        expect_errors(0, "clean stream");
+    endtask
+
+    // RUN
+    initial begin
+        for (int i = 0; i < 2; i++) begin
+            pt_history_valid[i] = 1'b0;
+            pt_history_addr[i] = '0;
+            pt_history_data[i] = '0;
+        end
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "modes";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        void'($value$plusargs("case_dir=%s", case_dir));
+        verbose = $test$plusargs("verbose");
+        seed_streams(seed);
+        $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
+
+        // Power-up: the shortest legal rst_n pulse and one hclk cycle of hresetn
+        wait_decode_running();
+        wait_hclk(STATUS_CROSSING_HCLK + 2);
+        check_reset_values("after power-up");
+
+        case (test_name)
+            "modes":        test_modes();
+            "geometry":     test_geometry();
+            "bpp12":        test_bpp12();
+            "reencoder":    test_reencoder();
+            "reset_decode": test_reset_decode();
+            "reset_fabric": test_reset_fabric();
+            "frame_count":  test_frame_count();
+            "errors":       test_errors();
+            "workload":     test_workload();
+            "reset_both":   test_reset_both();
+            default:        report_error($sformatf("unknown test %s", test_name));
+        endcase
+
+        note($sformatf("%0d frames, %0d re-encoder jobs, %0d fetch requests, %0d pass-through cycles checked, %0d clk cycles",
+                       frames_done, jobs_done, fetch_requests, pt_checked, cycle));
+        finish_run();
+    end
+
+endmodule
