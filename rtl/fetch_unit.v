@@ -25,7 +25,8 @@ module fetch_unit #(
     // WRITE BUS TO THE DECODERS
     output reg  [NUM_DECODERS-1:0] wr_valid,
     output reg  [127:0]            wr_data,
-    input  wire [NUM_DECODERS-1:0] wr_release
+    input  wire [NUM_DECODERS-1:0] wr_release,
+    input  wire [NUM_DECODERS-1:0] wr_drain
 );
 
     localparam [6:0] CREDIT_BEATS      = 7'd64;    // input buffer of one decoder
@@ -79,7 +80,7 @@ module fetch_unit #(
             reg [24:0] next_address_q;
             reg [17:0] next_beats_q;
             reg [6:0]  credit_q;
-            reg [3:0]  outstanding_q;        // beats requested and not yet on the write bus
+            reg [3:0]  outstanding_q;        // beats requested and not yet out of the decoder's staging FIFO
 
             reg        eligible_q;
             reg [2:0]  size_q;
@@ -93,7 +94,7 @@ module fetch_unit #(
             wire       finishing   = granted & last_request_q;
             wire       promote     = (~active_q | finishing) & next_valid_q;
             wire       job_write   = job_valid & (job_decoder == LANE_INDEX);
-            wire       delivered   = wr_valid[lane];      // counted a cycle late, which only errs safe
+            wire       delivered   = wr_drain[lane];
             wire [2:0] taken       = granted ? size_q : 3'd0;
 
             // Eligibility is registered. A lane is masked in the cycle after its grant is carried

@@ -14,6 +14,7 @@ module slice_decoder (
     input  wire         wr_valid,
     input  wire [127:0] wr_data,
     output wire         wr_release,
+    output wire         wr_drain,           // pulse: one beat has left the staging FIFO
 
     output wire         px_valid,
     input  wire         px_ready,
@@ -344,6 +345,7 @@ module slice_decoder (
         .wr_valid          (wr_valid),
         .wr_data           (wr_data),
         .wr_release        (wr_release),
+        .wr_drain          (wr_drain),
         .sram_enable       (sram_enable),
         .sram_write_enable (sram_write_enable),
         .sram_address      (sram_address),

@@ -7,6 +7,7 @@ module substream_demux (
     input  wire         wr_valid,
     input  wire [127:0] wr_data,
     output reg          wr_release,
+    output reg          wr_drain,             // one beat has left the staging FIFO
 
     output wire         sram_enable,
     output wire         sram_write_enable,
@@ -121,10 +122,10 @@ module substream_demux (
     assign target[2] = !pending[0] && !pending[1] && pending[2];
     assign target[3] = !pending[0] && !pending[1] && !pending[2];
 
-    // Writes go first once four beats wait, which leaves room for a further burst of eight
-    wire        stage_urgent = stage_count_q >= 4'd4;
+    // Reads go first. The fetch unit counts a beat as outstanding until it leaves
+    // the staging FIFO, so the FIFO cannot overflow while the demux keeps its slot.
     wire        wants_read = task_q && pending != 4'd0 && has_words;
-    wire        read_now = wants_read && has_data && !stage_urgent;
+    wire        read_now = wants_read && has_data;
     wire        write_now = !read_now && !stage_empty;
 
     assign deliver = read_now ? target : 4'd0;
@@ -168,6 +169,7 @@ module substream_demux (
             task_q <= 1'b0;
             word_write <= 4'd0;
             wr_release <= 1'b0;
+            wr_drain <= 1'b0;
         end else begin
             if (wr_valid)
                 stage_tail_q <= stage_tail_q + 3'd1;
@@ -240,12 +242,14 @@ module substream_demux (
 
             word_write <= deliver;
 
+            wr_drain <= write_now && stage_half_q;
+
             wr_release <= release_pending != 7'd0;
             if (release_pending != 7'd0)
                 release_count_q <= release_count_q + 7'd1;
         end
     end
 
-    assign quiet = stage_empty && !task_q && word_write == 4'd0 && release_pending == 7'd0 && !wr_release && !has_words;
+    assign quiet = stage_empty && !task_q && word_write == 4'd0 && release_pending == 7'd0 && !wr_release && !wr_drain && !has_words;
 
 endmodule

@@ -230,6 +230,7 @@ module vdcm_decoder #(
     wire [NUM_DECODERS-1:0] wr_valid;
     wire [127:0]            wr_data;
     wire [NUM_DECODERS-1:0] wr_release;
+    wire [NUM_DECODERS-1:0] wr_drain;
     wire                    buffers_filled;
 
     fetch_unit #(
@@ -252,7 +253,8 @@ module vdcm_decoder #(
         .fm_rsp_data  (fm_rsp_data),
         .wr_valid     (wr_valid),
         .wr_data      (wr_data),
-        .wr_release   (wr_release)
+        .wr_release   (wr_release),
+        .wr_drain     (wr_drain)
     );
 
     // SLICE DECODERS
@@ -284,6 +286,7 @@ module vdcm_decoder #(
                 .wr_valid         (wr_valid[decoder]),
                 .wr_data          (wr_data),
                 .wr_release       (wr_release[decoder]),
+                .wr_drain         (wr_drain[decoder]),
                 .px_valid         (px_valid[decoder]),
                 .px_ready         (px_ready[decoder]),
                 .px_data          (px_data[96*decoder +: 96]),
