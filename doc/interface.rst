@@ -122,8 +122,11 @@ round trip in cycles (from a request's acceptance to its first beat) and
 first pixel beat. The bounds are:
 
 * Wait: the first ``re_px_`` beat is offered within
-  ``W * H + R + P`` cycles of the request's acceptance, plus the cycles
-  ``so_ready`` is low in that time.
+  ``2 * W * H + 512 + R + P`` cycles of the request's acceptance, plus the
+  cycles ``so_ready`` is low in that time. Scanout without a gap needs the
+  next slice row's coded data requested more than ``R`` before the current
+  row ends, so a request can find one more row, or up to 512 cycles of
+  short rows, already committed ahead of it.
 * Hold-off: in a frame, the gap on ``so_`` from the last beat of a slice
   row to the first beat of the next is at most ``W * H + 2 * R + 2 * P``
   cycles, plus the cycles ``re_px_ready`` is low in that time.

@@ -837,9 +837,9 @@ module vdcm_decoder_tb;
             trace($sformatf("job (%0d, %0d) first beat offered, scanout %s beat %0d%s", job_row, job_column,
                             so_in_frame ? "at" : "between frames,", so_index, so_gap_open ? " (slice-row gap)" : ""));
             waited = cycle - job_accept_cycle;
-            bound = longint'(slice_width) * slice_height + job_round_trip + PIPELINE_CYCLES + job_so_ready_low;
+            bound = 2 * longint'(slice_width) * slice_height + 512 + job_round_trip + PIPELINE_CYCLES + job_so_ready_low;
             if (waited > bound)
-                report_error($sformatf("re-encoder job (%0d, %0d): first beat %0d cycles after acceptance, bound W*H + R + P + %0d (so_ready low) = %0d (R %0d)",
+                report_error($sformatf("re-encoder job (%0d, %0d): first beat %0d cycles after acceptance, bound 2*W*H + 512 + R + P + %0d (so_ready low) = %0d (R %0d)",
                                        job_row, job_column, waited, job_so_ready_low, bound, job_round_trip));
             else if (bound - waited < least_wait_margin)
                 least_wait_margin = int'(bound - waited);
