@@ -60,8 +60,8 @@ module job_control #(
     localparam [1:0]   LAST_DECODER       = LAST_DECODER_INDEX[1:0];
 
     // Cycles from a configuration change to a settled slice address
-    localparam [3:0] SETTLE_CONFIG  = 4'd14;
-    localparam [3:0] SETTLE_REQUEST = 4'd5;
+    localparam [3:0] SETTLE_CONFIG  = 4'd15;
+    localparam [3:0] SETTLE_REQUEST = 4'd6;
 
     // GEOMETRY OF THE LATEST CONFIGURATION
     // Recomputed every cycle from the held configuration. Products take a multiple of 0 to 3 of the
@@ -127,6 +127,7 @@ module job_control #(
     reg  [23:0] reencode_sum_low_q;
     reg  [15:0] reencode_sum_high_q;
     reg  [23:0] reencode_offset_q;
+    reg  [12:0] reencode_word_low_q;
     reg  [24:0] reencode_address_q;
 
     // Slice index r * 4 + c
@@ -138,7 +139,8 @@ module job_control #(
     wire [21:0] offset_part_4   = multiple(reencode_slice[9:8], stride_wide, geometry_stride_triple_q);
     wire [21:0] offset_part_5   = multiple(reencode_slice[11:10], stride_wide, geometry_stride_triple_q);
     wire [21:0] offset_part_6   = multiple(reencode_slice[13:12], stride_wide, geometry_stride_triple_q);
-    wire [23:0] reencode_word   = config_frame_base + reencode_offset_q;
+    // Frame base plus offset in two halves, since a 24-bit ripple missed the period
+    wire [11:0] reencode_word_high = config_frame_base[23:12] + reencode_offset_q[23:12] + {11'd0, reencode_word_low_q[12]};
 
     always @(posedge clk) begin
         reencode_pair_0_q    <= {2'd0, offset_part_0} + {offset_part_1, 2'd0};
@@ -148,7 +150,8 @@ module job_control #(
         reencode_sum_low_q   <= reencode_pair_0_q + {reencode_pair_1_q, 4'd0};
         reencode_sum_high_q  <= reencode_pair_2_q + {reencode_pair_3_q, 4'd0};
         reencode_offset_q    <= reencode_sum_low_q + {reencode_sum_high_q, 8'd0};
-        reencode_address_q   <= {reencode_word, 1'b0};
+        reencode_word_low_q  <= {1'b0, config_frame_base[11:0]} + {1'b0, reencode_offset_q[11:0]};
+        reencode_address_q   <= {reencode_word_high, reencode_word_low_q[11:0], 1'b0};
     end
 
     // RE-ENCODER REQUESTS
