@@ -73,6 +73,18 @@ def round_trip():
     check('flipped bit detected', flipped != beats or mask != 0, True)
 
 
+def stuffing():
+    # A solid frame at 12 bpp sinks to the fullness floor within a slice, so the encoder must stuff.
+    geometry = vm.Geometry(128, 8, 8, 192)
+    image = [[(40, 90, 200)] * 128 for _ in range(8)]
+    memory, encoders = ve.encode_frame(geometry, image)
+    beats, mask, slices = vm.decode_frame(memory, geometry)
+    stuffed_blocks = sum(e.stuffed_blocks for row in encoders for e in row)
+    check('stuffing round trip', (beats == ve.expected_beats(geometry, encoders), mask), (True, 0))
+    check('stuffing keeps the floor', (vm.lowest_fullness(slices)[0] >= vm.FULLNESS_FLOOR, stuffed_blocks > 0),
+          (True, True))
+
+
 def stored_cases():
     for path in sorted(glob.glob(os.path.join(HERE, '..', 'tests', 'cases', '*.cfg'))):
         case = path[:-4]
@@ -89,6 +101,7 @@ def main():
     args = parser.parse_args()
     hand_examples(args.wrong)
     round_trip()
+    stuffing()
     if not args.no_cases:
         stored_cases()
     failed = results.count(False)

@@ -101,6 +101,20 @@ def screen_image(width, height, seed):
     return image
 
 
+def flat_image(width, height):
+    """A dark screen with a few solid panels and one gradient bar."""
+    image = [[(16, 18, 24)] * width for _ in range(height)]
+    panels = ((6, 1, 110, 5, (236, 236, 240)), (150, 0, 58, 16, (0, 122, 255)),
+              (301, 9, 93, 6, (52, 199, 89)), (437, 3, 41, 3, (255, 59, 48)))
+    for x0, y0, panel_width, panel_height, colour in panels:
+        for y in range(y0, min(height, y0 + panel_height)):
+            image[y][x0:x0 + panel_width] = [colour] * panel_width
+    for y in range(11, 15):
+        for x in range(60, 330):
+            image[y][x] = (clamp8(x - 60), 96, clamp8(330 - x))
+    return image
+
+
 # FILES
 
 def write_case(folder, name, geometry, memory, beats, mask):
@@ -137,6 +151,24 @@ def psnr(geometry, image, encoders):
     return 99.0 if mean == 0 else 10 * math.log10(255 * 255 / mean)
 
 
+def rate_report(name, geometry, encoders, slices):
+    fullness, row, col, index = vm.lowest_fullness(slices)
+    padding = [vm.padding_words(result, geometry) for result in slices]
+    stuffed_blocks = sum(e.stuffed_blocks for encoders_row in encoders for e in encoders_row)
+    stuffed_bits = sum(e.stuffed_bits for encoders_row in encoders for e in encoders_row)
+    where = '' if index is None else ' (slice r %d c %d block %d)' % (row, col, index)
+    print('  lowest F %d%s' % (fullness, where))
+    print('  padding %s words by slice' % ' '.join(str(words) for words in padding))
+    print('  stuffed %d blocks, %d bits' % (stuffed_blocks, stuffed_bits))
+
+    # The corrupt cases are held to the floor too, because the decoder keeps no fullness from an
+    # error block on.
+    if fullness < vm.FULLNESS_FLOOR:
+        raise SystemExit('%s: F %d after slice (%d, %d) block %d, below the floor of %d' % (
+            name, fullness, row, col, index, vm.FULLNESS_FLOOR))
+    return stuffed_blocks
+
+
 def histogram(name, geometry, encoders):
     modes = collections.Counter()
     qps = collections.Counter()
@@ -161,13 +193,14 @@ def histogram(name, geometry, encoders):
 def make(folder, name, geometry, image, target=SCREEN_TARGET, corruption=None, expected_mask=0):
     memory, encoders = ve.encode_frame(geometry, image, target, corruption)
     beats = ve.expected_beats(geometry, encoders)
-    decoded, mask, _ = vm.decode_frame(memory, geometry)
+    decoded, mask, slices = vm.decode_frame(memory, geometry)
     if decoded != beats or mask != expected_mask:
         raise SystemExit('%s: the decoder does not reproduce the encoder (errors 0x%x)' % (name, mask))
-    write_case(folder, name, geometry, memory, beats, mask)
-    result = histogram(name, geometry, encoders)
+    per_decoder, qps = histogram(name, geometry, encoders)
     print('  psnr    %.1f dB' % psnr(geometry, image, encoders))
-    return result
+    stuffed_blocks = rate_report(name, geometry, encoders, slices)
+    write_case(folder, name, geometry, memory, beats, mask)
+    return per_decoder, qps, stuffed_blocks
 
 
 # CASES
@@ -191,7 +224,7 @@ def main():
     modes_image = block_pattern_image(MODES_LAYOUT, 11)
 
     if wanted('modes'):
-        per_decoder, qps = make(args.out, 'modes', small, modes_image, MODES_TARGET)
+        per_decoder, qps, _ = make(args.out, 'modes', small, modes_image, MODES_TARGET)
         for col, counts in enumerate(per_decoder):
             missing = [m for m in ('TR', 'BP', 'SKIP', 'MPP') if not counts[m]]
             if missing:
@@ -207,6 +240,10 @@ def main():
         make(args.out, 'bpp12', vm.Geometry(256, 8, 4, 192, 0x40), screen_image(256, 8, 23))
     if wanted('workload'):
         make(args.out, 'workload', vm.Geometry(512, 32, 16, 96), screen_image(512, 32, 24))
+    if wanted('flat'):
+        _, _, stuffed_blocks = make(args.out, 'flat', vm.Geometry(512, 16, 8, 192), flat_image(512, 16))
+        if not stuffed_blocks:
+            raise SystemExit('flat: no block was stuffed')
 
     if wanted('err_mode'):
         make(args.out, 'err_mode', small, modes_image, MODES_TARGET,

@@ -11,6 +11,7 @@ FALLBACK_SKIP = (23, 0, 0, 0)
 THRESHOLDS = (0, 1, 2, 3, 5, 8, 12, 20, 32, 64)
 INVALID_CODE = 5
 OVERFLOW_WIDTH = 12
+WIDTH_MAX = 9
 
 
 class EncoderError(Exception):
@@ -33,9 +34,9 @@ def groups_cost(levels):
     return sum(4 + 4 * w for w in group_widths(levels))
 
 
-def groups_bits(levels):
+def groups_bits(levels, widths=None):
     bits = []
-    for group, width in enumerate(group_widths(levels)):
+    for group, width in enumerate(widths or group_widths(levels)):
         bits.append(format(width, '04b'))
         for v in levels[4 * group:4 * group + 4]:
             if width:
@@ -148,12 +149,13 @@ def rest_is_feasible(fills, delivered, index, blocks, total):
 # CANDIDATES
 
 class Candidate:
-    __slots__ = ('mode', 'vectors', 'levels', 'used', 'planes', 'pixels', 'distortion')
+    __slots__ = ('mode', 'vectors', 'levels', 'widths', 'used', 'planes', 'pixels', 'distortion')
 
-    def __init__(self, mode, vectors, levels, used):
+    def __init__(self, mode, vectors, levels, used, widths=None):
         self.mode = mode
         self.vectors = vectors
         self.levels = levels
+        self.widths = widths
         self.used = used
         self.planes = None
         self.pixels = None
@@ -250,12 +252,49 @@ def candidate_bits(candidate, qp):
     components = []
     for k in range(3):
         if candidate.mode in (vm.MODE_TRANSFORM, vm.MODE_BP):
-            components.append(groups_bits(candidate.levels[k]))
+            components.append(groups_bits(candidate.levels[k], candidate.widths and candidate.widths[k]))
         elif candidate.mode == vm.MODE_MPP:
             components.append(mpp_bits_string(k, candidate.levels[k], qp))
         else:
             components.append('')
     return [header] + components
+
+
+# STUFFING
+
+def stuffed(candidate, shortfall, fills):
+    """The same block with at least shortfall more bits where the funnels allow. Group widths are
+    widened, largest gain first. BP-skip becomes BP with zero levels, which reconstructs the same."""
+    if candidate.mode == vm.MODE_SKIP:
+        widths = [[0] * 4 for _ in range(3)]
+        used = [candidate.used[0], 16, 16, 16]
+        shortfall -= 48
+        mode = vm.MODE_BP
+    elif candidate.mode in (vm.MODE_TRANSFORM, vm.MODE_BP):
+        widths = [group_widths(levels) for levels in candidate.levels]
+        used = list(candidate.used)
+        mode = candidate.mode
+    else:
+        return candidate
+    if any(used[k] > fills[k] for k in range(4)):
+        return candidate
+
+    while shortfall > 0:
+        groups = [(WIDTH_MAX - widths[k][g], k, g) for k in range(3) for g in range(4)
+                  if widths[k][g] < WIDTH_MAX and used[k + 1] + 4 <= fills[k + 1]]
+        if not groups:
+            break
+        spare, k, g = max(groups, key=lambda group: group[0])
+        step = min(spare, -(-shortfall // 4), (fills[k + 1] - used[k + 1]) // 4)
+        widths[k][g] += step
+        used[k + 1] += 4 * step
+        shortfall -= 4 * step
+
+    result = Candidate(mode, candidate.vectors, candidate.levels, tuple(used), widths)
+    result.planes = candidate.planes
+    result.pixels = candidate.pixels
+    result.distortion = candidate.distortion
+    return result
 
 
 # SLICE ENCODER
@@ -295,6 +334,8 @@ class SliceEncoder:
         self.levels = []
         self.error_block = None
         self.expected_mask = 0
+        self.stuffed_blocks = 0
+        self.stuffed_bits = 0
         corruption = self.corruption or {}
 
         for index in range(blocks):
@@ -344,16 +385,31 @@ class SliceEncoder:
                             self.slice_row, self.slice_col, index))
                     chosen = min(over_budget, key=lambda c: (c.total(), c.distortion))
 
+                # Stuff up to the fullness floor. Back off a word at a time when the stuffed block
+                # would starve a later one near the end of the slice. The floor is then missed, and
+                # the case generator rejects the case.
+                shortfall = vm.FULLNESS_FLOOR - (fullness[index] + chosen.total() - geometry.block_bits)
+                while shortfall > 0:
+                    candidate = stuffed(chosen, shortfall, fills)
+                    step = advance(fills, delivered, candidate.used, index, blocks, total)
+                    if step is not None and rest_is_feasible(step[0], step[1], index + 1, blocks, total):
+                        if candidate.total() != chosen.total():
+                            self.stuffed_blocks += 1
+                            self.stuffed_bits += candidate.total() - chosen.total()
+                        chosen = candidate
+                        break
+                    shortfall -= vm.WORD_BITS
+
             bits = candidate_bits(chosen, qp)
             if corrupt_here and kind == 'mode':
                 bits[0] = format(INVALID_CODE, '03b') + bits[0][3:]
                 self.expected_mask = vm.ERROR_MODE
             if corrupt_here and kind == 'width':
-                stream = bits[1 + corruption['component']]
-                widths = group_widths(chosen.levels[corruption['component']])
+                component = corruption['component']
+                stream = bits[1 + component]
+                widths = chosen.widths[component] if chosen.widths else group_widths(chosen.levels[component])
                 start = sum(4 + 4 * w for w in widths[:corruption['group']])
-                bits[1 + corruption['component']] = (stream[:start] + format(OVERFLOW_WIDTH, '04b')
-                                                     + stream[start + 4:])
+                bits[1 + component] = stream[:start] + format(OVERFLOW_WIDTH, '04b') + stream[start + 4:]
                 self.expected_mask = vm.ERROR_OVERFLOW
             for k in range(4):
                 streams[k].append(bits[k])

@@ -24,6 +24,7 @@ HIGH = (255, 255, 255)
 GREY = 0x808080
 FULLNESS_MIN = -32768
 FULLNESS_MAX = 32767
+FULLNESS_FLOOR = -1024  # streams stay at or above it after every block
 
 
 # GEOMETRY
@@ -412,6 +413,20 @@ def decode_slice(mux_words, geometry, slice_row=0, slice_col=0):
     return result
 
 
+def padding_words(result, geometry):
+    return geometry.mux_words - len(result.order)
+
+
+def lowest_fullness(slices):
+    """(F, slice row, slice column, block) of the lowest fullness after a decoded block."""
+    lowest = (0, None, None, None)
+    for result in slices:
+        for record in result.records:
+            if not record.skipped and not record.error and record.fullness < lowest[0]:
+                lowest = (record.fullness, result.row, result.col, record.index)
+    return lowest
+
+
 def slice_mux_words(memory, geometry, row, col):
     address = geometry.slice_address(row, col)
     words = []
@@ -511,14 +526,21 @@ def main():
 
     if args.trace:
         for result in slices:
-            print('slice r %d c %d addr 0x%x stride %d blocks %d first %s delivered %d of %d errors %d' % (
-                result.row, result.col, geometry.slice_address(result.row, result.col), geometry.stride,
-                geometry.blocks, ' '.join(str(v) for v in result.first_fill), len(result.order),
-                geometry.mux_words, result.mask))
+            print('slice r %d c %d addr 0x%x stride %d blocks %d first %s delivered %d of %d errors %d '
+                  'padding %d' % (
+                      result.row, result.col, geometry.slice_address(result.row, result.col), geometry.stride,
+                      geometry.blocks, ' '.join(str(v) for v in result.first_fill), len(result.order),
+                      geometry.mux_words, result.mask, padding_words(result, geometry)))
             for record in result.records:
                 print(format_record(record))
 
     print('decoded %d beats, errors 0x%x' % (len(beats), mask), file=sys.stderr)
+    fullness, row, col, index = lowest_fullness(slices)
+    where = '' if index is None else ' after slice r %d c %d block %d' % (row, col, index)
+    below = ', below the floor of %d' % FULLNESS_FLOOR if fullness < FULLNESS_FLOOR else ''
+    print('lowest F %d%s%s' % (fullness, where, below), file=sys.stderr)
+    print('padding words by slice %s' % ' '.join(str(padding_words(r, geometry)) for r in slices),
+          file=sys.stderr)
     failures = 0
     if config.get(5) is not None and config[5] != mask:
         print('error mask 0x%x, case expects 0x%x' % (mask, config[5]), file=sys.stderr)
