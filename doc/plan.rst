@@ -128,6 +128,14 @@ below.
 Dequantization: ``deq(L, QP) = (L * (4 + (QP & 3)) << (QP >> 2)) >>> 2``.
 QP 0 gives the level itself, QP 15 gives 14 times it.
 
+A stream must keep ``F_n >= -1024`` after every block. The encoder meets
+this by stuffing. It codes group widths wider than the levels need, and a
+BP-skip block that needs stuffing is coded as BP with zero levels, so no
+reconstructed sample changes. A slice then ends with at most about 1,300
+bits of padding, so the fetch stays ahead at slice boundaries. A stream
+that spends less still decodes correctly, but scanout may pause at slice
+boundaries while its padding is fetched.
+
 Reconstruction
 --------------
 
@@ -242,19 +250,63 @@ queues one job ahead, and its block buffer holds two blocks, so decoders
 whose slots are up to about 28 cycles apart still meet the scanout order
 without a gap.
 
+Block datapath
+--------------
+
+The back end of each slice decoder takes one record per block from the
+parsers (mode, QP, four vectors, an error flag and 48 levels) and works
+through the block in a fixed 16-cycle slot. Cycles below count from the
+record's acceptance, and ``c`` is the block column 0 to 7.
+
+==========  ===============================================================
+cycle       stage
+==========  ===============================================================
+0-11        dequantize one band (four levels of one component) a cycle
+1-12        BP and MPP levels into the residual store; transform butterfly
+3-13        S-transform, one column pair every other cycle
+6           block control copied for the column stages
+8+c         vector to window entry and validity
+9+c         vector mux or DC prediction
+10+c        add, clip, MPP and mid-grey
+11+c        column into the left window; YCoCg-R to RGB
+12+c        column into the block buffer, block readable from cycle 20
+15          earliest acceptance of the next record
+==========  ===============================================================
+
+The BP loop is three registered stages: the vector mux, the add and clip,
+and the left-window write. A sample is usable three cycles after its own
+prediction cycle. The next block's nearest use of it (columns 6 and 7 for
+its subblock 0, column 7 for DC prediction) comes 6 to 7 cycles later, so
+the loop stays inside the 5-cycle limit with room to spare.
+
+The line buffer is accessed in fixed cycles of the slot, at most 12 times:
+
+==============  ==============================================  ================================
+cycles          access                                          skipped
+==============  ==============================================  ================================
+8, 10, 12, 14   read the next block's four above words          first block row, last column
+13, 15, 17, 19  write this block's line 1                       never
+16, 18, 20, 22  read words 0 to 3 for a new block row           unless the next block starts a row
+==============  ==============================================  ================================
+
+The left window holds 24 columns of both lines, and the above window 16
+columns. Neither is cleared between slices, because sources outside the
+slice are masked by position. Error blocks are reconstructed as the neutral
+sample, which only ever meets later error blocks of the same slice.
+
 Memories
 --------
 
 Each decoder has two single-port macros behind wrappers:
 
-=====================  ==================  =========  ==================================
-use                    macro               size (um)  organisation
-=====================  ==================  =========  ==================================
-input buffer           ``fakeram7_128x64``  16.72 x    128 mux words as a circular buffer
-                                           21.6       of 64 beats, two writes a beat
-line buffer            ``fakeram_256x64``   16.72 x    previous line of the slice, two
-                                           42.0       YCoCg pixels a word (26 bits each)
-=====================  ==================  =========  ==================================
+=============  ====================  ==============  ======================================
+use            macro                 size (um)       organisation
+=============  ====================  ==============  ======================================
+input buffer   ``fakeram7_128x64``   16.72 x 21.6    128 mux words as a circular buffer of
+                                                     64 beats, two writes a beat
+line buffer    ``fakeram_256x64``    16.72 x 42.0    previous line of the slice, two YCoCg
+                                                     pixels a word (26 bits each)
+=============  ====================  ==============  ======================================
 
 Both have a typical timing view only, so sign-off derates them by 10% and
 figures on their paths are estimates. Each wrapper gates its macro's clock

@@ -1267,6 +1267,18 @@ module vdcm_decoder_tb;
             expect_errors(0, {cases[i], " clean stream"});
             check_programmed({cases[i], " geometry kept"});
         end
+
+        // Stuffed flat content at 12 bpp keeps scanout gap-free across slice rows
+        load_case("flat");
+        program_case();
+        set_memory(100, 32, 32, 0, 0);
+        so_ready_percent = 100;
+        extend_watchdog(frame_cycles_estimate(2) + 20000);
+        start_scanout();
+        wait_frames(1);
+        stop_scanout();
+        wait_scanout_stopped();
+        expect_errors(0, "flat clean stream");
     endtask
 
     task automatic test_bpp12();
