@@ -190,6 +190,36 @@ def histogram(name, geometry, encoders):
     return per_decoder, qps
 
 
+def error_blocks(slices):
+    """First error block of every slice that has one, by (slice row, slice column)."""
+    return {(result.row, result.col): next(record for record in result.records if record.error)
+            for result in slices if result.mask}
+
+
+def error_report(slices):
+    for (row, col), record in sorted(error_blocks(slices).items()):
+        mode = '-' if record.mode is None else vm.MODE_NAMES[record.mode]
+        print('  error   slice r %d c %d block %d (bx %d by %d) mask %d mode %s fill %s used %s' % (
+            row, col, record.index, record.bx, record.by, record.error, mode,
+            ' '.join(str(v) for v in record.fills), ' '.join(str(v) for v in record.used)))
+
+
+def reads_past_fill(memory, geometry, row, col, block, component):
+    """True when a group parser that went on past the invalid width of the block, reading widths
+    and values, would need more bits of the component substream than the block may use."""
+    words = vm.slice_mux_words(memory, geometry, row, col)
+    result = vm.decode_slice(words, geometry, row, col)
+    stream = vm.Substream()
+    stream.words = [word for word, k in zip(words, result.order) if k == component + 1]
+    stream.position = sum(record.used[component + 1] for record in result.records[:block])
+    limit = stream.position + result.records[block].fills[component + 1]
+    for _ in range(4):
+        width = stream.read(4, limit)
+        if width is None or (width and stream.read(4 * width, limit) is None):
+            return True
+    return False
+
+
 def make(folder, name, geometry, image, target=SCREEN_TARGET, corruption=None, expected_mask=0):
     memory, encoders = ve.encode_frame(geometry, image, target, corruption)
     beats = ve.expected_beats(geometry, encoders)
@@ -199,8 +229,9 @@ def make(folder, name, geometry, image, target=SCREEN_TARGET, corruption=None, e
     per_decoder, qps = histogram(name, geometry, encoders)
     print('  psnr    %.1f dB' % psnr(geometry, image, encoders))
     stuffed_blocks = rate_report(name, geometry, encoders, slices)
+    error_report(slices)
     write_case(folder, name, geometry, memory, beats, mask)
-    return per_decoder, qps, stuffed_blocks
+    return per_decoder, qps, stuffed_blocks, memory, slices
 
 
 # CASES
@@ -224,7 +255,7 @@ def main():
     modes_image = block_pattern_image(MODES_LAYOUT, 11)
 
     if wanted('modes'):
-        per_decoder, qps, _ = make(args.out, 'modes', small, modes_image, MODES_TARGET)
+        per_decoder, qps, _, _, _ = make(args.out, 'modes', small, modes_image, MODES_TARGET)
         for col, counts in enumerate(per_decoder):
             missing = [m for m in ('TR', 'BP', 'SKIP', 'MPP') if not counts[m]]
             if missing:
@@ -241,7 +272,8 @@ def main():
     if wanted('workload'):
         make(args.out, 'workload', vm.Geometry(512, 32, 16, 96), screen_image(512, 32, 24))
     if wanted('flat'):
-        _, _, stuffed_blocks = make(args.out, 'flat', vm.Geometry(512, 16, 8, 192), flat_image(512, 16))
+        _, _, stuffed_blocks, _, _ = make(args.out, 'flat', vm.Geometry(512, 16, 8, 192),
+                                          flat_image(512, 16))
         if not stuffed_blocks:
             raise SystemExit('flat: no block was stuffed')
 
@@ -254,6 +286,44 @@ def main():
     if wanted('err_underflow'):
         make(args.out, 'err_underflow', small, modes_image, MODES_TARGET,
              dict(slice=(0, 3), kind='underflow', block=2), vm.ERROR_UNDERFLOW)
+
+    # Slices of 16 blocks at 8 bpp use up their words well before their last block, so the header
+    # funnel and the last block's component funnels run low.
+    tight = vm.Geometry(256, 8, 4, 128)
+    tight_image = screen_image(256, 8, 25)
+
+    if wanted('err_header'):
+        corruptions = [dict(slice=(0, 1), kind='header', field='mode', block=2),
+                       dict(slice=(0, 3), kind='header', field='vectors', block=2)]
+        _, _, _, _, slices = make(args.out, 'err_header', tight, tight_image, SCREEN_TARGET,
+                                  corruptions, vm.ERROR_UNDERFLOW)
+        errors = error_blocks(slices)
+        mode_short = errors.get((0, 1))
+        vectors_short = errors.get((0, 3))
+        if (sorted(errors) != [(0, 1), (0, 3)] or mode_short.mode is not None
+                or vectors_short.mode not in (vm.MODE_BP, vm.MODE_SKIP) or vectors_short.vectors):
+            raise SystemExit('err_header: the header does not run short on the mode code in slice (0, 1) '
+                             'and on the vectors in slice (0, 3)')
+
+    if wanted('err_width_luma'):
+        last = tight.blocks - 1
+        corruptions = [dict(slice=(0, 2), kind='width', block=6, component=0, group=1, width=10),
+                       dict(slice=(0, 1), kind='width', block=last, component=1, group=2, width=15)]
+        _, _, _, memory, _ = make(args.out, 'err_width_luma', tight, tight_image, SCREEN_TARGET,
+                                  corruptions, vm.ERROR_OVERFLOW)
+
+        # A Co parser that went on past the invalid width must run out of bits, so that it would
+        # add an underflow bit the case does not expect.
+        if not reads_past_fill(memory, tight, 0, 1, last, 1):
+            raise SystemExit('err_width_luma: Co of slice (0, 1) block %d has room to read on past the '
+                             'invalid width' % last)
+
+    if wanted('large'):
+        geometry = vm.Geometry(2048, 48, 48, 192)
+        make(args.out, 'large', geometry, screen_image(2048, 48, 27))
+        print('  4*S     %d mux words a slice' % geometry.mux_words)
+        if geometry.mux_words <= 4096:
+            raise SystemExit('large: %d mux words a slice, no more than 4096' % geometry.mux_words)
 
 
 if __name__ == '__main__':

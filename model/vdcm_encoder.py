@@ -300,8 +300,9 @@ def stuffed(candidate, shortfall, fills):
 # SLICE ENCODER
 
 class SliceEncoder:
-    """Encodes one slice. corruption: None, or dict(kind='mode'|'width'|'underflow', block=n,
-    component=k, group=g) to make a stream that the decoder must reject at that block."""
+    """Encodes one slice. corruption: None, or dict(kind='mode'|'width'|'underflow'|'header',
+    block=n, component=k, group=g, width=w, field='mode'|'vectors') to make a stream that the
+    decoder must reject at that block, or from that block on for underflow and header."""
 
     def __init__(self, geometry, rgb_rows, target=0, corruption=None, slice_row=0, slice_col=0):
         self.geometry = geometry
@@ -364,11 +365,14 @@ class SliceEncoder:
 
             # rate control
             overspend = kind == 'underflow' and index >= corruption['block']
+            starve = kind == 'header' and index >= corruption['block']
             budget = geometry.block_bits + (self.target - fullness[index]) // 2
             chosen = None
             if overspend:
                 # Spend on the component substreams only, so that a component funnel runs dry.
                 chosen = next(c for c in candidates if c.mode in (vm.MODE_TRANSFORM, vm.MODE_MPP))
+            elif starve:
+                chosen = self.starve_header(candidates, fills, corruption['field'], index)
             else:
                 over_budget = []
                 for candidate in candidates:
@@ -409,14 +413,15 @@ class SliceEncoder:
                 stream = bits[1 + component]
                 widths = chosen.widths[component] if chosen.widths else group_widths(chosen.levels[component])
                 start = sum(4 + 4 * w for w in widths[:corruption['group']])
-                bits[1 + component] = stream[:start] + format(OVERFLOW_WIDTH, '04b') + stream[start + 4:]
+                invalid = corruption.get('width', OVERFLOW_WIDTH)
+                bits[1 + component] = stream[:start] + format(invalid, '04b') + stream[start + 4:]
                 self.expected_mask = vm.ERROR_OVERFLOW
             for k in range(4):
                 streams[k].append(bits[k])
 
             step = advance(fills, delivered, chosen.used, index, blocks, total)
             if step is None:
-                if kind != 'underflow':
+                if kind not in ('underflow', 'header'):
                     raise EncoderError('slice (%d, %d) block %d underflows' % (
                         self.slice_row, self.slice_col, index))
                 self.expected_mask = vm.ERROR_UNDERFLOW
@@ -439,11 +444,32 @@ class SliceEncoder:
             self.qps.append(qp)
             self.levels.append(chosen.levels)
 
-        if kind == 'underflow' and self.error_block is None:
+        if kind in ('underflow', 'header') and self.error_block is None:
             raise EncoderError('overspending from block %d did not underflow' % corruption['block'])
         self.words = self.pack(streams, order, total)
         self.verify()
         return self.words
+
+    def starve_header(self, candidates, fills, field, index):
+        """Picks a block that walks the header funnel down until the mode code or the vectors run
+        short. BP and BP-skip take 23 header bits and the other modes 3. The funnel only drains
+        once the slice's words are used up."""
+        fill = fills[0]
+        if field == 'mode' and fill < 3:
+            return candidates[0]
+
+        # A fill of 23 to 25 takes a 3-bit block first when the vectors must run short, because a
+        # BP block there would leave the next mode code short instead.
+        if field == 'vectors':
+            heavy = not 23 <= fill < 26
+        else:
+            heavy = fill >= 23
+        wanted = (vm.MODE_BP, vm.MODE_SKIP) if heavy else (vm.MODE_TRANSFORM, vm.MODE_MPP)
+        for candidate in candidates:
+            if candidate.mode in wanted and all(candidate.used[k] <= fills[k] for k in (1, 2, 3)):
+                return candidate
+        raise EncoderError('slice (%d, %d) block %d: no %s block fits the component funnels' % (
+            self.slice_row, self.slice_col, index, 'BP' if heavy else 'transform or MPP'))
 
     @staticmethod
     def pack(streams, order, total):
@@ -482,8 +508,10 @@ class SliceEncoder:
 # FRAME ENCODER
 
 def encode_frame(geometry, image, target=0, corruption=None):
-    """image: panel rows of (r, g, b). corruption: None or dict with 'slice' (row, col) plus the
-    SliceEncoder fields. Returns (memory {128-bit address: word}, slice encoders by row and column)."""
+    """image: panel rows of (r, g, b). corruption: None, or a dict or list of dicts, each with
+    'slice' (row, col) plus the SliceEncoder fields. Returns (memory {128-bit address: word}, slice
+    encoders by row and column)."""
+    corruptions = [corruption] if isinstance(corruption, dict) else list(corruption or ())
     memory = {}
     encoders = []
     for row in range(geometry.slice_rows):
@@ -492,7 +520,7 @@ def encode_frame(geometry, image, target=0, corruption=None):
             y0 = row * geometry.height
             x0 = col * geometry.width
             rows = [image[y0 + y][x0:x0 + geometry.width] for y in range(geometry.height)]
-            here = corruption if corruption and tuple(corruption['slice']) == (row, col) else None
+            here = next((c for c in corruptions if tuple(c['slice']) == (row, col)), None)
             encoder = SliceEncoder(geometry, rows, target, here, row, col)
             words = encoder.encode()
             address = geometry.slice_address(row, col)
