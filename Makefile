@@ -108,14 +108,25 @@ image: $(FLOW)/placed.png
 FORCE:
 
 # CI
-# Bench, the flow through global placement and scan stitching, equivalence of
-# its netlist, the early sign-off on its DEF, and the floorplan and scan check.
+# The bench, its mutants, the flow through global placement and scan stitching,
+# equivalence of that netlist, the early sign-off on its DEF, and the floorplan
+# and scan check. The bench and mutant run goes alongside the flow, which it
+# does not share a file with, to keep CI near 20 minutes.
+CI_BENCH_OUT := $(BUILD)/signoff-ci-bench
+CI_EARLY_OUT := $(BUILD)/signoff-ci-early
+
 ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci-bench
-	$(MAKE) place-global
-	$(MAKE) eqcheck NETLIST=$(FLOW)/8_resize.v
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW)/8_resize.def --out $(BUILD)/signoff-ci-early
-	$(MAKE) check-floorplan
+	@mkdir -p $(BUILD)
+	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants --out $(CI_BENCH_OUT) \
+	    > $(BUILD)/signoff-ci-bench.log 2>&1 & bench=$$!; \
+	flow_status=0; \
+	$(MAKE) place-global && $(MAKE) eqcheck NETLIST=$(FLOW)/8_resize.v \
+	    && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW)/8_resize.def --out $(CI_EARLY_OUT) \
+	    && $(MAKE) check-floorplan || flow_status=$$?; \
+	bench_status=0; wait $$bench || bench_status=$$?; \
+	tail -n 25 $(BUILD)/signoff-ci-bench.log; \
+	echo "bench and mutants: exit $$bench_status; flow, equivalence, early sign-off, floorplan check: exit $$flow_status"; \
+	test $$bench_status -eq 0 && test $$flow_status -eq 0
 
 check-floorplan: $(FLOW)/8_resize.odb scripts/check_floorplan.tcl
 	CHECK_DB=$(FLOW_DIR)/8_resize.odb $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/logs/check_floorplan.log
