@@ -345,3 +345,102 @@ location after the first global placement. No chain ends on a
 synchronizer's first stage. The ASAP7 scan flop has only an inverted
 output, so the chains invert. In ``shift`` both clocks run at 100 MHz and
 ``scan_en`` is a timed input; in ``func`` it is held at 0.
+
+Size
+----
+
+The first synthesis of the complete RTL gave 80,736 cells and 19,055 um2,
+of which 4,128 um2 are the eight macros, against the plan's 46,000 cells.
+Each decoder holds about 7,600 registers: the substream funnels that the
+format's fill bound needs (1,536), an 8-beat staging FIFO (1,024), the BP
+windows (1,664), the block buffer (768) and the residual store (480) are the
+largest. ``NUM_DECODERS`` stays at 4, and the planned size is corrected to
+about 87,000 placed cells (run record "First synthesis").
+
+Floorplan
+---------
+
+The outline is derived from the synthesized area at 54% utilization:
+
+=============================================  =================
+item                                           value
+=============================================  =================
+standard cells, synthesized                    14,902 um2
+scan flops over plain flops                    2,429 um2
+taps and end caps                              153 um2
+macros                                         4,254 um2
+total at the start of placement                21,737 um2
+core at 54%, 1.6:1 (width x height)            158.65 x 254.07 um
+die, with 2.16 um and 3.51 um margins          162.97 x 261.09 um
+=============================================  =================
+
+The eight macros stand in two columns down the middle, back to back
+(x = 64.7 to 98.2 um). The west column is in R0 with its pins facing west and
+serves decoders 0 and 1; the east column is mirrored (MY) with its pins
+facing east and serves decoders 2 and 3. From north to south each column
+holds an input buffer, a line buffer, a 12 um channel at mid-height, a line
+buffer and an input buffer. The channel is 12 um rather than 10 because the
+macro origins sit on a 2.16 um lattice, so that the rows and the M4 pin
+tracks both line up. Each macro has a 1.08 um halo, and a 3.24 um strip
+along its pin edge is kept half empty for hold buffers.
+
+Each decoder is placed in its quadrant beside its two macros, with its
+inverse-transform and reconstruction registers in six columns beside the
+line buffer's pin edge, ordered by pipeline stage and bit. The pass-through
+registers stand in eight rows at each end of the spine: stage A at the
+south end under the ``pt_in_`` pins, stage B at the north end under the
+``pt_out_`` pins, both in bit order over 60 um. The bit-slice registers must
+end within one row and 2 um of their sites.
+
+Pins follow the data flow: ``fm_`` on the north edge either side of
+``pt_out_``, ``pt_in_`` and ``re_`` on the south edge, ``so_`` on the east
+edge, and AHB-Lite, clocks, resets and scan on the west edge. Pins use M4
+and M6 on the east and west edges and M5 and M7 on the north and south
+edges. Signals route on M1 to M7, and M8 and M9 carry power only.
+
+Power grid
+----------
+
+The grid is sized for about 37 mW of macros (with their clocks gated) and
+up to 35 mW of cells at 0.7 V, which is about 103 mA a rail against a budget
+of 14 mV (2%). The chip feeds the M9 straps through V9 every 25 um along
+each strap.
+
+=================  =====================================  ====================
+layer              straps                                 drop budgeted
+=================  =====================================  ====================
+M9, M8             1.6 um every 10.8 um a net, VDD and    2.6 mV along M9 and
+                   VSS 5.4 um apart (30% of each layer)   0.4 mV along M8
+M7                 0.544 um every 5.4 um a net            0.3 mV
+M6, M5 (macros)    0.288 and 0.12 um every 2.16 um,       --
+                   joining each macro's M4 supply pins
+M1, M2             followpin rails                        0.3 mV between straps
+=================  =====================================  ====================
+
+A 10.8 um tile of M9 between two feeds carries the current of the macros
+beneath it (12.4 uA/um2 in the spine), which gives the 2.6 mV. The total is
+about 5 to 6 mV at the spine at the planned power. M7 straps at 5.4 um are
+denser than the plan's sparse M7: at 10.8 um a decoder's clock gate at the
+end of a rail beside the east macro column dropped 36 mV, because it drives
+up to 646 clock pins until the clock tree is built (run record "First
+placement"). V6 and V8 cuts use pitches of 0.078 and 0.114 um, which the
+DRC deck's spacing rules need.
+
+Timing and Vt
+-------------
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV,
+30 ps of setup and 8 ps of hold uncertainty. A scan flop's clock-to-output
+and setup take about 110 ps at SS, so each stage has about 800 ps of logic.
+Flops and clock gates are LVT. Synthesis mixes LVT, RVT and SLVT, and gave
+5.4% SLVT cells (the limit is 25%).
+
+Port budgets count from the mean clock arrival at the registers: 500 ps on
+``fm_``, 400 ps on ``pt_`` and ``re_``, 450 ps on ``so_``, 2.0 ns on AHB-Lite
+and ``hresetn``, and 40% of the period on scan. Every port input lands in a
+flop and every output comes from one, so each port path is one flop and a
+buffer. The crossings between ``clk`` and ``hclk`` are bounded to one
+``clk`` period by ``set_max_delay -ignore_clock_latency`` with their hold
+check removed, and ``rst_n`` is bounded the same way into its synchronizer.
+The block is one flat level, so there is no flat timing across a hierarchy
+to check.
