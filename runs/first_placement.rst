@@ -5,7 +5,7 @@ This run took the first netlist synthesized from the complete RTL (80,491
 cells, eight macros) through the layout flow to detailed placement with
 ``make place report ir check-floorplan``, then proved the stitched netlist of
 global placement equal to the RTL and ran the early sign-off on its DEF. The
-picture is ``placed.png``.
+picture in this folder comes from the later run "Adder split".
 
 Outline and placement
 ---------------------
