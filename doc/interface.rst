@@ -100,7 +100,12 @@ most four beats a request, and only against free space reserved in the
 buffer, so every response beat is accepted at once. ``fm_rsp_ready`` is
 therefore high whenever the decode domain is out of reset. Responses return
 in request order, each request's beats one after another, with
-``fm_rsp_last`` on the last.
+``fm_rsp_last`` on the last. The block counts the beats of each request
+itself, so it does not read ``fm_rsp_last``. Requests are of 4 beats, the
+last of a slice shorter, and at most one is issued every third cycle. At
+most 8 beats a decoder are outstanding, so sustained scanout at 12 bpp
+needs a round trip ``R`` of no more than about 80 cycles. A word address
+wraps modulo 2^25.
 
 Re-encoder jobs
 ---------------
@@ -145,8 +150,9 @@ are undefined.
 Registers
 ---------
 
-The registers are 32 bits wide, at word addresses on ``ahb_haddr``. Every
-write writes the whole word, whatever ``ahb_hsize`` says. Reserved bits
+The registers are 32 bits wide, at word addresses on ``ahb_haddr``
+(``ahb_haddr[1:0]`` is ignored). Every write writes the whole word, whatever
+``ahb_hsize`` says, and a read right after a write returns the new value. Reserved bits
 read 0, unlisted addresses read 0 and ignore writes. The slave has no wait
 states and never answers with an error.
 
@@ -172,11 +178,17 @@ offset   name             access  reset        bits
 The geometry, ``BITS_PER_PIXEL`` and ``FRAME_BASE`` are taken at the start
 of each frame and of each re-encoder job, so a write during a frame takes
 effect at the next one. ``CONTROL.enable`` is sampled at each frame
-boundary: setting it starts a frame, and clearing it lets the current frame
-finish and then stops. A write reaches the decode domain within 24 ``hclk``
+boundary, which is the last beat of a frame on ``so_``: setting it starts a
+frame, and clearing it lets the current frame finish and then stops. The
+next frame and its configuration are committed only after that beat, so
+frames are separated by about one fetch round trip plus the decoder
+latency. A re-encoder job takes the configuration when it is committed to
+a decoder. A write reaches the decode domain within 24 ``hclk``
 cycles. ``STATUS``, ``ERRORS`` and ``FRAME_COUNT`` are seen through
 synchronizers, up to 4 ``hclk`` cycles after the decode domain changes
-them, and a clear of ``ERRORS`` shows within 32 ``hclk`` cycles.
+them. ``ERRORS`` bits with a clear in flight read 0, so a clear shows at
+once. An error found in the same cycle as its clear stays set.
+``STATUS.busy`` is also high while any decoder still holds work.
 ``FRAME_COUNT`` crosses in Gray code, so a read while it changes gives the
 old or the new count.
 
