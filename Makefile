@@ -113,7 +113,7 @@ image: $(FLOW)/placed.png $(FLOW)/placed_small.png
 FORCE:
 
 # CI
-# The bench, its mutants, the flow through global placement and scan stitching,
+# The bench, its coverage and mutants, the flow through global placement and scan stitching,
 # equivalence of that netlist, the early sign-off on its DEF, and the floorplan
 # and scan check. The bench and mutant run goes alongside the flow, which it
 # does not share a file with, to keep CI near 20 minutes.
@@ -122,7 +122,7 @@ CI_EARLY_OUT := $(BUILD)/signoff-ci-early
 
 ci:
 	@mkdir -p $(BUILD)
-	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants --out $(CI_BENCH_OUT) \
+	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out $(CI_BENCH_OUT) \
 	    > $(BUILD)/signoff-ci-bench.log 2>&1 & bench=$$!; \
 	flow_status=0; \
 	$(MAKE) place-global && $(MAKE) eqcheck NETLIST=$(FLOW)/8_resize.v \
