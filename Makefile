@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -113,10 +114,11 @@ image: $(FLOW)/placed.png $(FLOW)/placed_small.png
 FORCE:
 
 # CI
-# The bench, its coverage and mutants, the flow through global placement and scan stitching,
-# equivalence of that netlist, the early sign-off on its DEF, and the floorplan
-# and scan check. The bench and mutant run goes alongside the flow, which it
-# does not share a file with, to keep CI near 20 minutes.
+# The bench with its coverage and mutants, the flow through global placement
+# and scan stitching, equivalence of that netlist, the early sign-off on its
+# DEF, the floorplan and scan check, and the reset-from-X and scan-shift
+# simulations. The bench run goes alongside the flow, with which it shares no
+# file, to keep CI near 20 minutes.
 CI_BENCH_OUT := $(BUILD)/signoff-ci-bench
 CI_EARLY_OUT := $(BUILD)/signoff-ci-early
 
@@ -127,11 +129,16 @@ ci:
 	flow_status=0; \
 	$(MAKE) place-global && $(MAKE) eqcheck NETLIST=$(FLOW)/8_resize.v \
 	    && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW)/8_resize.def --out $(CI_EARLY_OUT) \
-	    && $(MAKE) check-floorplan || flow_status=$$?; \
+	    && $(MAKE) check-floorplan && $(MAKE) reset-x scan-shift || flow_status=$$?; \
 	bench_status=0; wait $$bench || bench_status=$$?; \
 	tail -n 25 $(BUILD)/signoff-ci-bench.log; \
 	echo "bench and mutants: exit $$bench_status; flow, equivalence, early sign-off, floorplan check: exit $$flow_status"; \
 	test $$bench_status -eq 0 && test $$flow_status -eq 0
+
+.PHONY: vt-share
+vt-share: $(FLOW)/9_detail_place.def scripts/check_vt_share.py
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/check_vt_share.py $< | tee $(BUILD)/checks/vt_share.rpt
 
 check-floorplan: $(FLOW)/8_resize.odb scripts/check_floorplan.tcl
 	CHECK_DB=$(FLOW_DIR)/8_resize.odb $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/logs/check_floorplan.log
