@@ -8,6 +8,9 @@ module vdcm_decoder_tb;
     localparam int PIPELINE_CYCLES     = 96;         // P of the re-encoder bounds
     localparam int RESET_SETTLE        = 7;          // rst_n samples after which the decode domain is surely in or out of reset
     localparam int SHORTEST_RESET      = 8;
+    localparam int LONGEST_RANDOM_RESET = 20;
+    localparam int RUNNING_RESETS      = 6;          // random rst_n pulses with scanout running, then
+    localparam int STOPPED_RESETS      = 4;          // with it stopped
     localparam int WRITE_CROSSING_HCLK = 24;
     localparam int STATUS_CROSSING_HCLK = 4;
     localparam int CLEAR_CROSSING_HCLK = 32;
@@ -237,6 +240,8 @@ module vdcm_decoder_tb;
     logic [31:0]  case_config [0:7];
     int case_words = 0;
     int expected_error_mask = 0;
+    longint image_offset_words = 0;     // the memory model shows the case's image this many words higher
+    int job_slice_offset = 0;           // a job's slice in the case is 4 * row + column + this
 
     int panel_width = 1440;
     int panel_height = 3200;
@@ -347,6 +352,8 @@ module vdcm_decoder_tb;
     int decode_reset_remaining = SHORTEST_RESET;
     bit rst_n_next = 1'b0;
     longint watchdog_cycles = 200000;
+    bit readies_high_in_reset = 1'b0;  // so_ready, re_px_ready and fm_req_ready forced high while rst_n is low
+    int reset_checked_cycles = 0;      // cycles judged with the decode domain surely in reset
 
     // PASS-THROUGH STATE
     logic          pt_history_valid [0:1];
@@ -383,6 +390,9 @@ module vdcm_decoder_tb;
     int last_response_slice = -1;
     int last_response_beats = 0;
     int back_to_back_bursts = 0;
+    longint last_beat_cycle = -10;
+    int beat_run = 0;                   // response beats in consecutive cycles
+    int beat_run_longest = 0;
 
     // SCANOUT SINK STATE
     int so_ready_percent = 100;
@@ -483,6 +493,7 @@ module vdcm_decoder_tb;
     // No handshake may be accepted while the decode domain is in reset
     task automatic check_reset_outputs();
         if (decode_reset_sure) begin
+            reset_checked_cycles++;
             if (fm_req_valid !== 1'b0 || fm_rsp_ready !== 1'b0 || re_req_ready !== 1'b0
                     || re_px_valid !== 1'b0 || so_valid !== 1'b0)
                 report_error($sformatf("decode domain in reset (rst_n low %0d cycles): fm_req_valid %b fm_rsp_ready %b re_req_ready %b re_px_valid %b so_valid %b, all must be 0",
@@ -553,8 +564,9 @@ module vdcm_decoder_tb;
                     fetch_continuation[address + beats] = 1;
             end
         end
-        if (address + beats > case_words)
-            report_error($sformatf("fm request %0d+%0d beyond the case's memory image of %0d words", address, beats, case_words));
+        if (address < image_offset_words || address + beats > case_words + image_offset_words)
+            report_error($sformatf("fm request %0d+%0d outside the case's memory image, words %0d to %0d",
+                                   address, beats, image_offset_words, case_words + image_offset_words - 1));
 
         trace($sformatf("fm request %0d+%0d, slice %0d", address, beats, slice));
         request.address = 32'(address);
@@ -588,6 +600,10 @@ module vdcm_decoder_tb;
                             && int'(head.slice) == last_response_slice)
                         back_to_back_bursts++;
                 end
+                beat_run = last_beat_cycle == cycle - 1 ? beat_run + 1 : 1;
+                if (beat_run > beat_run_longest)
+                    beat_run_longest = beat_run;
+                last_beat_cycle = cycle;
                 fetch_beat++;
                 if (fetch_beat == int'(head.beats)) begin
                     last_response_end_cycle = cycle;
@@ -622,9 +638,9 @@ module vdcm_decoder_tb;
             fm_rsp_valid <= 1'b0;
         end else if (fetch_queue.size() > 0 && longint'(fetch_queue[0].due_cycle) <= cycle + 1
                      && !random_percent(STREAM_MEMORY, fetch_beat == 0 ? memory_gap_percent : memory_inner_gap_percent)) begin
-            longint word = longint'(fetch_queue[0].address) + fetch_beat;
+            longint word = longint'(fetch_queue[0].address) + fetch_beat - image_offset_words;
             fm_rsp_valid <= 1'b1;
-            fm_rsp_data <= word < case_words ? frame_memory[word] : {4{random_word(STREAM_MEMORY)}};
+            fm_rsp_data <= word >= 0 && word < case_words ? frame_memory[word] : {4{random_word(STREAM_MEMORY)}};
             fm_rsp_last <= fetch_beat == int'(fetch_queue[0].beats) - 1;
         end else begin
             fm_rsp_valid <= 1'b0;
@@ -637,7 +653,8 @@ module vdcm_decoder_tb;
                 && random_range(STREAM_MEMORY, 0, 999) < memory_hold_permille)
             memory_hold_remaining = random_range(STREAM_MEMORY, memory_hold_min, memory_hold_max);
 
-        fm_req_ready <= random_percent(STREAM_MEMORY, memory_ready_percent);
+        fm_req_ready <= random_percent(STREAM_MEMORY, memory_ready_percent)
+                        || (readies_high_in_reset && decode_reset_remaining > 0);
     endtask
 
     // RE-ENCODER REQUESTS
@@ -816,6 +833,7 @@ module vdcm_decoder_tb;
         longint waited;
         longint bound;
         int frame_beat;
+        int image_slice;
 
         if (!rst_n)
             return;
@@ -846,7 +864,8 @@ module vdcm_decoder_tb;
         end
 
         if (re_px_valid === 1'b1 && re_px_ready) begin
-            frame_beat = job_frame_beat(job_row, job_column, job_beat);
+            image_slice = 4 * job_row + job_column + job_slice_offset;
+            frame_beat = image_slice < 0 ? frame_beats : job_frame_beat(image_slice / 4, image_slice % 4, job_beat);
             if (frame_beat >= frame_beats) begin
                 report_error($sformatf("bench: job (%0d, %0d) beat %0d lies outside the frame", job_row, job_column, job_beat));
             end else if (re_px_data !== expected_beats[frame_beat]) begin
@@ -918,6 +937,8 @@ module vdcm_decoder_tb;
         end
         if (frame_end_pending)
             so_ready_next = so_valid === 1'b1 && !so_ready && !job_outstanding;
+        if (readies_high_in_reset && !rst_n_next)
+            so_ready_next = 1'b1;
         so_ready <= so_ready_next;
 
         // re_px_ready
@@ -927,6 +948,8 @@ module vdcm_decoder_tb;
         end else begin
             re_px_ready <= random_percent(STREAM_REENCODER, re_px_ready_percent);
         end
+        if (readies_high_in_reset && !rst_n_next)
+            re_px_ready <= 1'b1;
 
         // Re-encoder request, offered only while its port is out of reset
         if (!rst_n_next) begin
@@ -1191,6 +1214,59 @@ module vdcm_decoder_tb;
         wait_jobs_done();
     endtask
 
+    // A random beat of the frame in progress, or a random cycle between two frames
+    task automatic wait_random_frame_point();
+        int target = random_range(STREAM_TEST, -1, frame_beats - 1);
+        if (target < 0) begin
+            wait_frames(1);
+            wait_clk(random_range(STREAM_TEST, 0, 16));
+        end else begin
+            while (!(so_in_frame && so_index >= target))
+                @(negedge clk);
+        end
+    endtask
+
+    // Half the time a random cycle before the job's first beat (in a frame this
+    // includes the wait for the slice-row boundary), else a random beat of the job
+    task automatic wait_random_job_point();
+        bit before_first = random_percent(STREAM_TEST, 50);
+        int target = random_range(STREAM_TEST, 0, job_beats - 1);
+        int delay = random_range(STREAM_TEST, 0, (so_in_frame ? slice_row_beats : 0) + 2 * PIPELINE_CYCLES);
+        while (!job_outstanding)
+            @(negedge clk);
+        if (before_first) begin
+            for (; delay > 0 && !job_first_offered; delay--)
+                @(negedge clk);
+        end else begin
+            while (job_outstanding && job_beat < target)
+                @(negedge clk);
+        end
+    endtask
+
+    // Every ready is held high during the pulse, so an output left active in reset
+    // would complete a transfer
+    task automatic random_decode_reset(input string where);
+        int length = random_range(STREAM_TEST, SHORTEST_RESET, LONGEST_RANDOM_RESET);
+        int checked_before = reset_checked_cycles;
+        string scanout_place = "between frames";
+        string job_place = "no job";
+        if (so_in_frame)
+            scanout_place = $sformatf("frame beat %0d", so_index);
+        if (job_outstanding)
+            job_place = job_first_offered ? $sformatf("job (%0d, %0d) beat %0d", job_row, job_column, job_beat)
+                                          : $sformatf("job (%0d, %0d) before its first beat", job_row, job_column);
+        note($sformatf("rst_n low for %0d cycles %s: %s, %s", length, where, scanout_place, job_place));
+        readies_high_in_reset = 1'b1;
+        decode_reset(length);
+        while (rst_n !== 1'b1)
+            @(negedge clk);
+        readies_high_in_reset = 1'b0;
+        if (reset_checked_cycles - checked_before != length - RESET_SETTLE + 1)
+            report_error($sformatf("bench: %0d cycles judged in reset during a %0d-cycle pulse, %0d expected",
+                                   reset_checked_cycles - checked_before, length, length - RESET_SETTLE + 1));
+        wait_decode_running();
+    endtask
+
     task automatic expect_status_busy(input bit busy, input string what);
         logic [31:0] value;
         read_register(STATUS, value);
@@ -1254,6 +1330,7 @@ module vdcm_decoder_tb;
 
     task automatic test_geometry();
         string cases [2] = '{"geom_h2", "geom_h20"};
+        longint frames_before;
         foreach (cases[i]) begin
             load_case(cases[i]);
             program_case();
@@ -1279,6 +1356,23 @@ module vdcm_decoder_tb;
         stop_scanout();
         wait_scanout_stopped();
         expect_errors(0, "flat clean stream");
+
+        // Widest panel, over 4096 mux words a slice, one frame
+        load_case("large");
+        program_case();
+        set_memory(90, 4, 30, 5, 0);
+        so_ready_percent = 95;
+        extend_watchdog(frame_cycles_estimate(1) + 20000);
+        frames_before = frames_done;
+        start_scanout();
+        while (!so_in_frame)
+            @(negedge clk);
+        stop_scanout();
+        wait_scanout_stopped();
+        if (frames_done != frames_before + 1)
+            report_error($sformatf("large: %0d frames completed, one expected", frames_done - frames_before));
+        expect_errors(0, "large clean stream");
+        check_programmed("large geometry kept");
     endtask
 
     task automatic test_bpp12();
@@ -1303,6 +1397,10 @@ module vdcm_decoder_tb;
 
     task automatic test_reencoder();
         int row;
+        longint jobs_before;
+        string fast_cases [2] = '{"flat", "geom_h20"};
+        int fast_jobs [2] = '{6, 2};
+        int column;
         load_case("modes");
         program_case();
         set_memory(100, 24, 24, 0, 0);
@@ -1365,6 +1463,37 @@ module vdcm_decoder_tb;
                        jobs_done, holdoff_checks, least_wait_margin, least_holdoff_margin, round_trip_max));
         if (jobs_done != 10)
             report_error($sformatf("%0d re-encoder jobs completed, 10 were requested", jobs_done));
+
+        // Fastest frame memory, jobs back to back with scanout stopped
+        foreach (fast_cases[i]) begin
+            load_case(fast_cases[i]);
+            program_case();
+            set_memory(100, 1, 2, 0, 0);
+            memory_hold_permille = 0;
+            re_px_ready_percent = 100;
+            extend_watchdog(fast_jobs[i] * (job_beats * 5 + 2000) + 20000);
+            jobs_before = jobs_done;
+            least_wait_margin = 1 << 30;
+            round_trip_max = 0;
+            beat_run_longest = 0;
+
+            // Every column once, then column 3 twice in a row
+            @(negedge clk);
+            for (int job = 0; job < fast_jobs[i]; job++) begin
+                column = job < 4 ? job : job == 4 ? 3 : random_range(STREAM_TEST, 0, 3);
+                queue_request(random_slice_row(), column + 4 * random_range(STREAM_TEST, 0, 1), 1'b0, job == 0);
+            end
+            wait_jobs_done();
+            note($sformatf("%s: %0d jobs back to back, least wait margin %0d cycles, R up to %0d, longest beat run %0d",
+                           fast_cases[i], jobs_done - jobs_before, least_wait_margin, round_trip_max, beat_run_longest));
+            if (jobs_done != jobs_before + fast_jobs[i])
+                report_error($sformatf("%s: %0d re-encoder jobs completed, %0d were requested",
+                                       fast_cases[i], jobs_done - jobs_before, fast_jobs[i]));
+            if (beat_run_longest < 8)
+                report_error($sformatf("%s: longest response run %0d beats, no back-to-back 4-beat responses, the phase misses its purpose",
+                                       fast_cases[i], beat_run_longest));
+        end
+        expect_errors(0, "clean stream after the fast jobs");
     endtask
 
     task automatic test_reset_decode();
@@ -1436,6 +1565,61 @@ module vdcm_decoder_tb;
         wait_scanout_stopped();
         expect_frame_count("FRAME_COUNT after the frames");
         expect_errors(0, "clean stream");
+
+        // Random pulses with scanout running, each followed by a whole frame
+        extend_watchdog(frame_cycles_estimate(2 * RUNNING_RESETS) + (RUNNING_RESETS + STOPPED_RESETS) * (job_beats + 2000) + 20000);
+        start_scanout();
+        for (int pulse = 0; pulse < RUNNING_RESETS; pulse++) begin
+            if (pulse % 2 == 0) begin
+                wait_random_frame_point();
+                random_decode_reset("in a frame");
+            end else begin
+                // Keep so_ready high here. With so_ready low at the end of a row, the job's
+                // first beat can come before the row's last so_ beat, which the sink rejects.
+                so_ready_percent = 100;
+                wait_mid_slice_row();
+                queue_request(random_slice_row(), random_range(STREAM_TEST, 0, 7), 1'b0, 1'b0);
+                wait_random_job_point();
+                random_decode_reset("in a job during scanout");
+                so_ready_percent = 90;
+            end
+            while (frames_since_reset < 1)
+                @(negedge clk);
+        end
+        stop_scanout();
+        wait_scanout_stopped();
+        expect_frame_count("FRAME_COUNT after the pulses during scanout");
+
+        // Random pulses in jobs with scanout stopped, each followed by a whole job or frame
+        for (int pulse = RUNNING_RESETS; pulse < RUNNING_RESETS + STOPPED_RESETS; pulse++) begin
+            @(negedge clk);
+            queue_request(random_slice_row(), random_range(STREAM_TEST, 0, 7), 1'b0, 1'b1);
+            wait_random_job_point();
+            random_decode_reset("in a job with scanout stopped");
+            if (pulse % 2 == 0) begin
+                jobs_before = jobs_done;
+                run_job(random_slice_row(), random_range(STREAM_TEST, 0, 7), 1'b1);
+                if (jobs_done != jobs_before + 1)
+                    report_error($sformatf("re-encoder job after reset pulse %0d did not complete", pulse));
+                wait_hclk(STATUS_CROSSING_HCLK + 2);
+                expect_frame_count($sformatf("FRAME_COUNT after reset pulse %0d", pulse));
+            end else begin
+                start_scanout();
+                while (!so_in_frame)
+                    @(negedge clk);
+                stop_scanout();
+                wait_scanout_stopped();
+                if (frames_since_reset != 1)
+                    report_error($sformatf("%0d frames after reset pulse %0d, one expected", frames_since_reset, pulse));
+                expect_frame_count($sformatf("FRAME_COUNT after reset pulse %0d", pulse));
+            end
+        end
+        read_register(STATUS, value);
+        if (value !== 32'd0)
+            report_error($sformatf("STATUS %h after the pulses, idle and out of reset expected", value));
+        expect_register(CONTROL, 0, "CONTROL kept through the pulses");
+        check_programmed("geometry kept through the pulses");
+        expect_errors(0, "clean stream after the pulses");
     endtask
 
     task automatic test_reset_fabric();
@@ -1573,8 +1757,76 @@ module vdcm_decoder_tb;
         note($sformatf("%0d FRAME_COUNT reads over %0d frames", reads, frames_done));
     endtask
 
+    // The image is moved up four slices, so that FRAME_BASE steps of one slice pair
+    // every slice with every decoder. Each decoder must flag the same errors for a
+    // slice, and the flags of all slices together must equal the case's.
+    task automatic decode_on_every_decoder(input string name);
+        int slices = 4 * slice_rows;
+        int case_base = frame_base;
+        int slice;
+        logic [31:0] value;
+        logic [2:0] flags [0:63][0:3];
+        logic [2:0] union_flags = '0;
+        string flagged = "";
+
+        if (slices > 64) begin
+            report_error($sformatf("bench: case %s has %0d slices, at most 64 are decoded on every decoder", name, slices));
+            return;
+        end
+        program_case();
+        extend_watchdog(4 * slices * (2 * job_beats + 2000) + 20000);
+        image_offset_words = 8 * longint'(slice_stride);
+
+        for (int step = 0; step < 4; step++) begin
+            frame_base = case_base + step * slice_stride;
+            derive_geometry();
+            frame_end_word = frame_first_word + 8 * longint'(slice_stride) * (slice_rows + 1);
+            job_slice_offset = step - 4;
+            write_register(FRAME_BASE, frame_base);
+            wait_hclk(WRITE_CROSSING_HCLK);
+            for (int row = 0; row <= slice_rows; row++) begin
+                for (int column = 0; column < 4; column++) begin
+                    slice = 4 * row + column + job_slice_offset;
+                    if (slice >= 0 && slice < slices) begin
+                        write_register(ERRORS, 32'h7);
+                        wait_hclk(CLEAR_CROSSING_HCLK);
+                        expect_errors(0, $sformatf("%s before slice %0d on decoder %0d", name, slice, column));
+                        run_job(row, column, 1'b1);
+                        wait_hclk(STATUS_CROSSING_HCLK + 2);
+                        read_register(ERRORS, value);
+                        flags[slice][column] = value[2:0];
+                        if (value[31:3] !== '0)
+                            report_error($sformatf("%s: ERRORS %h, reserved bits set", name, value));
+                    end
+                end
+            end
+        end
+
+        image_offset_words = 0;
+        job_slice_offset = 0;
+        frame_base = case_base;
+        derive_geometry();
+        write_register(FRAME_BASE, frame_base);
+        wait_hclk(WRITE_CROSSING_HCLK);
+
+        for (slice = 0; slice < slices; slice++) begin
+            for (int column = 1; column < 4; column++)
+                if (flags[slice][column] !== flags[slice][0])
+                    report_error($sformatf("%s slice (%0d, %0d): decoder %0d flags ERRORS %b, decoder 0 flags %b",
+                                           name, slice / 4, slice % 4, column, flags[slice][column], flags[slice][0]));
+            for (int column = 0; column < 4; column++)
+                union_flags |= flags[slice][column];
+            if (flags[slice][0] != 0)
+                flagged = {flagged, $sformatf(" (%0d, %0d) %b", slice / 4, slice % 4, flags[slice][0])};
+        end
+        note($sformatf("%s: %0d slices decoded on each decoder, flagged:%s", name, slices, flagged == "" ? " none" : flagged));
+        if (union_flags !== 3'(expected_error_mask))
+            report_error($sformatf("%s: the slices flag ERRORS %b together, the case expects %b", name, union_flags, 3'(expected_error_mask)));
+    endtask
+
     task automatic test_errors();
-        string cases [3] = '{"err_mode", "err_width", "err_underflow"};
+        string cases [5] = '{"err_mode", "err_width", "err_underflow", "err_header", "err_width_luma"};
+        logic [2:0] remaining;
         foreach (cases[i]) begin
             load_case(cases[i]);
             program_case();
@@ -1602,10 +1854,22 @@ module vdcm_decoder_tb;
                 write_register(ERRORS, ~expected_error_mask & 7);
                 wait_hclk(CLEAR_CROSSING_HCLK);
                 expect_errors(expected_error_mask, {cases[i], " after clearing the other bits"});
-                write_register(ERRORS, expected_error_mask);
-                wait_hclk(CLEAR_CROSSING_HCLK);
-                expect_errors(0, {cases[i], " after clearing its bits"});
+
+                // One bit a write, the others must stay
+                remaining = 3'(expected_error_mask);
+                for (int index = 0; index < 3; index++) begin
+                    if (remaining[index]) begin
+                        remaining[index] = 1'b0;
+                        write_register(ERRORS, 32'd1 << index);
+                        wait_hclk(CLEAR_CROSSING_HCLK);
+                        expect_errors(remaining, $sformatf("%s after clearing bit %0d", cases[i], index));
+                    end
+                end
+                if (expected_error_mask == 0)
+                    report_error($sformatf("case %s: no error bit expected in an error case", cases[i]));
             end
+
+            decode_on_every_decoder(cases[i]);
         end
     endtask
 
