@@ -1,0 +1,40 @@
+Mutants and coverage
+====================
+
+The first mutants run (``signoff run --only lock,design,bench,mutants``,
+RTL commit 7c3af48, bench of commit c1cf7a9) passed both bars but left seven
+survivors::
+
+    PASS  mutants      2 of 2 items passed, 515 s
+    all      90 % (at least 85), 27 of 30 caught
+    control  80 % (at least 70), 16 of 20 caught
+
+Each survivor was traced to a part of the design that no test reached, and
+the bench and the cases were extended (commits 08413e4 and b45011a). The
+survivors were then rerun from sign-off's own repeat commands with the new
+bench:
+
+=======  ==========================================================  ==================================
+mutant   change                                                      now
+=======  ==========================================================  ==================================
+13       ``words_left_q[12]`` of the demux stuck at 0                caught by the large case (4,608
+                                                                     mux words a slice)
+95       a component parser's stall stuck in the luma overflow       caught by err_width_luma
+15       header underflow lost on reset                              caught by err_header, decoded on
+                                                                     every decoder
+99       the Co parser of decoder 3 does not stop at its first       survives, being answered
+         error
+105      the reset of ``u_job_control.output_job_valid`` lost        survives, being answered
+9        one bit of a fetch lane's outstanding count inverted in     survives: it only slows lane 1, and
+         its room test                                               breaks no bound at the ports
+102      the dequantizer loads its QP lane copy every cycle          survives: the record never changes
+                                                                     during a block, so no port shows it
+=======  ==========================================================  ==================================
+
+Coverage of the same bench (``--only coverage``) is 98.2% of lines (1,225
+of 1,248) and 97.8% of branches (576 of 589), against bars of 90%. The
+lines not reached are mostly in ``u_job_control``'s handling of illegal
+geometry.
+
+Not run here: a whole mutants run after the bench changes. CI runs it on
+every landing.
