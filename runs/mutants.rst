@@ -32,9 +32,13 @@ mutant   change                                                      now
 =======  ==========================================================  ==================================
 
 Coverage of the same bench (``--only coverage``) is 98.2% of lines (1,225
-of 1,248) and 97.8% of branches (576 of 589), against bars of 90%. The
-lines not reached are mostly in ``u_job_control``'s handling of illegal
-geometry.
+of 1,248) and 97.8% of branches (576 of 589), against bars of 90%. What
+is not reached: a re-encoder job inserted between two slice rows of a frame
+(``u_job_control``), the saturation of the rate-buffer fullness
+(``rate_control``), and the residual and sample clips of
+``reconstruction``. The first of these is the same gap that leaves the
+hold-off bound unchecked, and a case with more slice rows is being added for
+it.
 
 Not run here: a whole mutants run after the bench changes. CI runs it on
 every landing.
