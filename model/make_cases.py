@@ -269,6 +269,10 @@ def main():
         make(args.out, 'geom_h20', vm.Geometry(1440, 40, 20, 96), screen_image(1440, 40, 22))
     if wanted('bpp12'):
         make(args.out, 'bpp12', vm.Geometry(256, 8, 4, 192, 0x40), screen_image(256, 8, 23))
+    if wanted('rows'):
+        # Six slice rows of 32 blocks, so that a re-encoder job can run between two slice rows
+        # inside a frame rather than at its end
+        make(args.out, 'rows', vm.Geometry(256, 48, 8, 96), screen_image(256, 48, 26))
     if wanted('workload'):
         make(args.out, 'workload', vm.Geometry(512, 32, 16, 96), screen_image(512, 32, 24))
     if wanted('flat'):
