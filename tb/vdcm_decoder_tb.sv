@@ -11,12 +11,14 @@ module vdcm_decoder_tb;
     localparam int LONGEST_RANDOM_RESET = 20;
     localparam int RUNNING_RESETS      = 6;          // random rst_n pulses with scanout running, then
     localparam int STOPPED_RESETS      = 4;          // with it stopped
+    localparam int SWEEP_CYCLES        = 40;         // shortest pulses 0 to this many cycles after a commit
     localparam int WRITE_CROSSING_HCLK = 24;
     localparam int STATUS_CROSSING_HCLK = 4;
     localparam int CLEAR_CROSSING_HCLK = 32;
     localparam real HCLK_PERIOD_NS     = 4.0;
     localparam real HCLK_OFFSET_NS     = 0.37;
     localparam int MAX_PRINTED_ERRORS  = 40;
+    localparam int ROW_JOBS            = 3;          // re-encoder jobs inside frames of the rows case
 
     localparam logic [11:0] CONTROL        = 12'h000;
     localparam logic [11:0] STATUS         = 12'h004;
@@ -416,6 +418,7 @@ module vdcm_decoder_tb;
     int so_idle_beat = 0;
     int least_holdoff_margin = 1 << 30;
     int holdoff_checks = 0;
+    int gap_jobs = 0;                 // jobs whose first beat fell in a slice-row gap of a frame
 
     // RE-ENCODER STATE
     typedef struct packed {
@@ -767,9 +770,10 @@ module vdcm_decoder_tb;
         // A job's first beat must fall at a slice-row boundary
         first_offer = job_outstanding && !job_first_offered && re_px_valid === 1'b1;
         if (first_offer) begin
-            if (so_gap_open)
+            if (so_gap_open) begin
                 so_gap_job = 1'b1;
-            else if (so_in_frame)
+                gap_jobs++;
+            end else if (so_in_frame)
                 report_error($sformatf("re-encoder job for slice (%0d, %0d) started inside a slice row, at beat %0d",
                                        job_row, job_column, so_index));
         end
@@ -1199,6 +1203,16 @@ module vdcm_decoder_tb;
             @(negedge clk);
     endtask
 
+    // A random beat of the first two slice rows, in the frame in progress if it has not
+    // passed that beat yet, else in the next
+    task automatic wait_early_slice_rows();
+        int target = random_range(STREAM_TEST, 0, 2 * slice_row_beats - 1);
+        while (so_in_frame && so_index > target)
+            @(negedge clk);
+        while (!(so_in_frame && so_index >= target))
+            @(negedge clk);
+    endtask
+
     task automatic queue_request(input int row, input int column, input bit at_frame_end, input bit immediate);
         reencoder_request_t request;
         request.row = 12'(row);
@@ -1245,17 +1259,8 @@ module vdcm_decoder_tb;
 
     // Every ready is held high during the pulse, so an output left active in reset
     // would complete a transfer
-    task automatic random_decode_reset(input string where);
-        int length = random_range(STREAM_TEST, SHORTEST_RESET, LONGEST_RANDOM_RESET);
+    task automatic checked_decode_reset(input int length);
         int checked_before = reset_checked_cycles;
-        string scanout_place = "between frames";
-        string job_place = "no job";
-        if (so_in_frame)
-            scanout_place = $sformatf("frame beat %0d", so_index);
-        if (job_outstanding)
-            job_place = job_first_offered ? $sformatf("job (%0d, %0d) beat %0d", job_row, job_column, job_beat)
-                                          : $sformatf("job (%0d, %0d) before its first beat", job_row, job_column);
-        note($sformatf("rst_n low for %0d cycles %s: %s, %s", length, where, scanout_place, job_place));
         readies_high_in_reset = 1'b1;
         decode_reset(length);
         while (rst_n !== 1'b1)
@@ -1265,6 +1270,19 @@ module vdcm_decoder_tb;
             report_error($sformatf("bench: %0d cycles judged in reset during a %0d-cycle pulse, %0d expected",
                                    reset_checked_cycles - checked_before, length, length - RESET_SETTLE + 1));
         wait_decode_running();
+    endtask
+
+    task automatic random_decode_reset(input string where);
+        int length = random_range(STREAM_TEST, SHORTEST_RESET, LONGEST_RANDOM_RESET);
+        string scanout_place = "between frames";
+        string job_place = "no job";
+        if (so_in_frame)
+            scanout_place = $sformatf("frame beat %0d", so_index);
+        if (job_outstanding)
+            job_place = job_first_offered ? $sformatf("job (%0d, %0d) beat %0d", job_row, job_column, job_beat)
+                                          : $sformatf("job (%0d, %0d) before its first beat", job_row, job_column);
+        note($sformatf("rst_n low for %0d cycles %s: %s, %s", length, where, scanout_place, job_place));
+        checked_decode_reset(length);
     endtask
 
     task automatic expect_status_busy(input bit busy, input string what);
@@ -1398,6 +1416,9 @@ module vdcm_decoder_tb;
     task automatic test_reencoder();
         int row;
         longint jobs_before;
+        int holdoff_before;
+        int gap_jobs_before;
+        longint request_frame;
         string fast_cases [2] = '{"flat", "geom_h20"};
         int fast_jobs [2] = '{6, 2};
         int column;
@@ -1463,6 +1484,47 @@ module vdcm_decoder_tb;
                        jobs_done, holdoff_checks, least_wait_margin, least_holdoff_margin, round_trip_max));
         if (jobs_done != 10)
             report_error($sformatf("%0d re-encoder jobs completed, 10 were requested", jobs_done));
+
+        // Jobs between slice rows inside a frame. A request in the first two of six slice rows
+        // can find at most one more row committed ahead of it, so every job must run inside the
+        // frame and be held to the hold-off bound.
+        load_case("rows");
+        program_case();
+        set_memory(100, 16, 40, 0, 0);
+        so_ready_percent = 100;
+        re_px_ready_percent = 100;
+        extend_watchdog(frame_cycles_estimate(ROW_JOBS + 2) + ROW_JOBS * (job_beats + 2000) + 20000);
+        jobs_before = jobs_done;
+        holdoff_before = holdoff_checks;
+        least_wait_margin = 1 << 30;
+        least_holdoff_margin = 1 << 30;
+        start_scanout();
+        for (int job = 0; job < ROW_JOBS; job++) begin
+            wait_early_slice_rows();
+            gap_jobs_before = gap_jobs;
+            request_frame = frames_done;
+            queue_request(random_slice_row(), random_range(STREAM_TEST, 0, 7), 1'b0, 1'b0);
+            if (job == 1) begin
+                while (!(job_outstanding && job_first_offered))
+                    @(negedge clk);
+                re_px_ready_low_remaining = 200;
+            end
+            wait_jobs_done();
+            if (gap_jobs != gap_jobs_before + 1 || frames_done != request_frame)
+                report_error($sformatf("rows: job %0d requested in the first two slice rows did not run between two slice rows of that frame",
+                                       job));
+        end
+        stop_scanout();
+        wait_scanout_stopped();
+        expect_errors(0, "rows clean stream");
+        note($sformatf("rows: %0d jobs, %0d hold-off checks, least margin %0d cycles on the wait and %0d on the hold-off, R up to %0d",
+                       jobs_done - jobs_before, holdoff_checks - holdoff_before, least_wait_margin,
+                       least_holdoff_margin, round_trip_max));
+        if (jobs_done != jobs_before + ROW_JOBS)
+            report_error($sformatf("rows: %0d re-encoder jobs completed, %0d were requested", jobs_done - jobs_before, ROW_JOBS));
+        if (holdoff_checks - holdoff_before < 2)
+            report_error($sformatf("rows: the hold-off bound was checked %0d times, at least twice expected",
+                                   holdoff_checks - holdoff_before));
 
         // Fastest frame memory, jobs back to back with scanout stopped
         foreach (fast_cases[i]) begin
@@ -1614,6 +1676,51 @@ module vdcm_decoder_tb;
                 expect_frame_count($sformatf("FRAME_COUNT after reset pulse %0d", pulse));
             end
         end
+
+        // Shortest pulses at every cycle offset after a frame's last beat, when the next frame is
+        // being committed, each followed by a whole frame
+        so_ready_percent = 100;
+        set_memory(100, 16, 16, 0, 0);
+        extend_watchdog(2 * (SWEEP_CYCLES + 1) * (frame_beats + job_beats + 2000) + 20000);
+        start_scanout();
+        wait_frames(1);
+        for (int offset = 0; offset <= SWEEP_CYCLES; offset++) begin
+            wait_clk(offset);
+            checked_decode_reset(SHORTEST_RESET);
+            while (frames_since_reset < 1)
+                @(negedge clk);
+        end
+        stop_scanout();
+        wait_scanout_stopped();
+        expect_frame_count("FRAME_COUNT after the pulses swept over a frame start");
+        jobs_before = jobs_done;
+        run_job(random_slice_row(), random_range(STREAM_TEST, 0, 7), 1'b1);
+        if (jobs_done != jobs_before + 1)
+            report_error("re-encoder job after the pulses swept over a frame start did not complete");
+
+        // The same after a job's acceptance with scanout stopped, each followed by a whole job
+        for (int offset = 0; offset <= SWEEP_CYCLES; offset++) begin
+            @(negedge clk);
+            queue_request(random_slice_row(), random_range(STREAM_TEST, 0, 7), 1'b0, 1'b1);
+            while (!job_outstanding)
+                @(negedge clk);
+            wait_clk(offset);
+            checked_decode_reset(SHORTEST_RESET);
+            jobs_before = jobs_done;
+            run_job(random_slice_row(), random_range(STREAM_TEST, 0, 7), 1'b1);
+            if (jobs_done != jobs_before + 1)
+                report_error($sformatf("re-encoder job after a pulse %0d cycles after a job's acceptance did not complete", offset));
+        end
+        start_scanout();
+        while (!so_in_frame)
+            @(negedge clk);
+        stop_scanout();
+        wait_scanout_stopped();
+        if (frames_since_reset != 1)
+            report_error($sformatf("%0d frames after the pulses swept over a job's acceptance, one expected", frames_since_reset));
+        expect_frame_count("FRAME_COUNT after the pulses swept over a job's acceptance");
+        note($sformatf("%0d shortest pulses swept over frame starts and job acceptances", 2 * (SWEEP_CYCLES + 1)));
+
         read_register(STATUS, value);
         if (value !== 32'd0)
             report_error($sformatf("STATUS %h after the pulses, idle and out of reset expected", value));
