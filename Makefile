@@ -15,6 +15,7 @@ SIGNOFF_CONFIG := signoff/vdcm_decoder.toml
 export FLOW_DIR := $(abspath $(FLOW))
 export FLOW_NETLIST := $(abspath $(SYNTH_NETLIST))
 export FLOW_SDC := $(abspath $(SDC))
+export FLOW_SHIFT_SDC := $(abspath constraints/shift.sdc)
 
 COMMON := flow/common.tcl flow/config.tcl
 
@@ -75,22 +76,100 @@ $(FLOW)/9_detail_place.odb: $(FLOW)/9_detail_place.sums
 	$(call run_stage,flow/detail_place.tcl)
 $(FLOW)/9_detail_place.def: $(FLOW)/9_detail_place.odb ;
 
-$(FLOW)/10_report.sums: flow/report_place.tcl $(COMMON) $(FLOW)/9_detail_place.odb $(SDC)
-$(FLOW)/10_report.done: $(FLOW)/10_report.sums
+$(FLOW)/place_report.sums: flow/report_place.tcl $(COMMON) $(FLOW)/9_detail_place.odb $(SDC)
+$(FLOW)/place_report.done: $(FLOW)/place_report.sums
 	$(call run_stage,flow/report_place.tcl)
 	@touch $@
 
-$(FLOW)/11_ir.sums: flow/ir_estimate.tcl $(COMMON) $(FLOW)/9_detail_place.odb
-$(FLOW)/11_ir.done: $(FLOW)/11_ir.sums
+$(FLOW)/place_ir.sums: flow/ir_estimate.tcl $(COMMON) $(FLOW)/9_detail_place.odb
+$(FLOW)/place_ir.done: $(FLOW)/place_ir.sums
 	$(call run_stage,flow/ir_estimate.tcl)
 	@touch $@
 
+# ROUTING STAGES
+# Each keeps its wall time and peak memory beside its log.
+define run_timed_stage
+	@mkdir -p $(FLOW)/logs
+	@echo "stage $(notdir $(basename $@))"
+	/usr/bin/time -f "%e s wall, %M kB peak" -o $(FLOW)/logs/$(notdir $(basename $@)).time \
+	    $(PNR) $(1) > $(FLOW)/logs/$(notdir $(basename $@)).log 2>&1 \
+	    || { tail -n 40 $(FLOW)/logs/$(notdir $(basename $@)).log; exit 1; }
+	@cat $(FLOW)/logs/$(notdir $(basename $@)).time
+endef
+
+$(FLOW)/10_clock_tree.sums: flow/clock_tree.tcl $(COMMON) $(FLOW)/9_detail_place.odb $(SDC) $(FLOW_SHIFT_SDC)
+$(FLOW)/10_clock_tree.odb: $(FLOW)/10_clock_tree.sums
+	$(call run_timed_stage,flow/clock_tree.tcl)
+	@scripts/check_sdc_log $(FLOW)/logs/10_clock_tree.log
+
+$(FLOW)/11_global_route.sums: flow/global_route.tcl $(COMMON) $(FLOW)/10_clock_tree.odb $(SDC) $(FLOW_SHIFT_SDC)
+$(FLOW)/11_global_route.odb: $(FLOW)/11_global_route.sums
+	$(call run_timed_stage,flow/global_route.tcl)
+
+$(FLOW)/12_detail_route.sums: flow/detail_route.tcl $(COMMON) $(FLOW)/11_global_route.odb $(SDC)
+$(FLOW)/12_detail_route.odb: $(FLOW)/12_detail_route.sums
+	$(call run_timed_stage,flow/detail_route.tcl)
+
+$(FLOW)/13_fill.sums: flow/fill.tcl $(COMMON) $(FLOW)/12_detail_route.odb
+$(FLOW)/13_fill.odb: $(FLOW)/13_fill.sums
+	$(call run_timed_stage,flow/fill.tcl)
+
+$(FLOW)/14_eco.sums: flow/eco.tcl $(COMMON) $(FLOW)/13_fill.odb $(SDC) $(FLOW_SHIFT_SDC)
+$(FLOW)/14_eco.odb: $(FLOW)/14_eco.sums
+	$(call run_timed_stage,flow/eco.tcl)
+
+$(FLOW)/15_final.sums: flow/final.tcl $(COMMON) $(FLOW)/14_eco.odb
+$(FLOW)/final.odb: $(FLOW)/15_final.sums
+	$(call run_timed_stage,flow/final.tcl)
+$(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef: $(FLOW)/final.odb ;
+
+# GDS
+# The cells' GDS in every Vt flavour. The platform has none for its SRAM
+# macros, so they stay empty cells, as sign-off takes a macro without GDS.
+CELL_GDS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_[LR]_*.gds \
+    $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_*.gds))
+GDS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+    $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_[LR]_1x_*.lef) \
+    $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_*.lef) \
+    $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+
+$(FLOW)/final.gds: $(FLOW)/final.def scripts/stream_gds.py
+	/usr/bin/time -f "%e s wall, %M kB peak" -o $(FLOW)/logs/gds.time \
+	    $(PYTHON_EXE) scripts/stream_gds.py --def $< --top vdcm_decoder \
+	    --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) \
+	    $(addprefix --gds ,$(CELL_GDS)) --empty 'fakeram.*' --out $@ > $(FLOW)/logs/gds.log 2>&1 \
+	    || { tail -n 20 $(FLOW)/logs/gds.log; rm -f $@; exit 1; }
+	@cat $(FLOW)/logs/gds.time
+
+# FINAL TIMING
+# One corner a session, each mode, on the extracted wires of the final layout.
+FINAL_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(FLOW)/reports/final_$(mode)_$(corner).done))
+
+$(FLOW)/reports/final_%.done: $(FLOW)/final.odb $(FLOW)/final.spef flow/report_timing.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc
+	REPORT_STAGE=final REPORT_SPEF=$(FLOW_DIR)/final.spef REPORT_CORNER=$(lastword $(subst _, ,$*)) \
+	    REPORT_SDC=$(abspath constraints/$(firstword $(subst _, ,$*)).sdc) \
+	    $(PNR) flow/report_timing.tcl > $(FLOW)/logs/final_$*.log 2>&1 || { tail -n 20 $(FLOW)/logs/final_$*.log; exit 1; }
+	@touch $@
+
 # CHECKS AND PICTURES
-# The bit-slice check reads the latest database; later stages will point it at the routed one.
+# The bit-slice check runs on the placed database and again on the routed one.
 $(FLOW)/bitslice.check: $(FLOW)/9_detail_place.odb scripts/check_bitslice.tcl
 	CHECK_DB=$(FLOW_DIR)/9_detail_place.odb CHECK_SITES=$(FLOW_DIR)/bitslice_sites.tsv \
 	    $(PNR) scripts/check_bitslice.tcl 2>&1 | tee $@.log
 	@touch $@
+
+$(FLOW)/bitslice_routed.check: $(FLOW)/final.odb scripts/check_bitslice.tcl
+	CHECK_DB=$(FLOW_DIR)/final.odb CHECK_SITES=$(FLOW_DIR)/bitslice_sites.tsv \
+	    $(PNR) scripts/check_bitslice.tcl 2>&1 | tee $@.log
+	@touch $@
+
+$(FLOW)/routed.png: $(FLOW)/final.def scripts/layout_image.tcl
+	IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/layout_image.tcl > $(FLOW)/logs/image_routed.log 2>&1
+
+$(FLOW)/routed_small.png: $(FLOW)/routed.png
+	convert $< -resize 420x -colors 32 \
+	    -set comment "generated by make final from $(notdir $(FLOW))/final.def" $@
 
 $(FLOW)/placed.png: $(FLOW)/9_detail_place.def scripts/layout_image.tcl
 	IMAGE_DEF=$(FLOW_DIR)/9_detail_place.def IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
@@ -102,15 +181,24 @@ $(FLOW)/placed_small.png: $(FLOW)/placed.png
 	    -set comment "generated by make image from $(notdir $(FLOW))/9_detail_place.def" $@
 
 # TARGETS
-.PHONY: synth floorplan place place-global report ir bitslice-check check-floorplan image ci clean-flow FORCE
+.PHONY: synth floorplan place place-global report ir bitslice-check check-floorplan image ci clean-flow FORCE \
+    clock-tree global-route route fill eco final gds bitslice-check-routed
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW)/5_bitslice.odb
 place-global: $(FLOW)/8_resize.odb
 place: $(FLOW)/9_detail_place.odb $(FLOW)/bitslice.check
-report: $(FLOW)/10_report.done $(FLOW)/placed.png
-ir: $(FLOW)/11_ir.done
+report: $(FLOW)/place_report.done $(FLOW)/placed.png
+ir: $(FLOW)/place_ir.done
 bitslice-check: $(FLOW)/bitslice.check
 image: $(FLOW)/placed.png $(FLOW)/placed_small.png
+clock-tree: $(FLOW)/10_clock_tree.odb
+global-route: $(FLOW)/11_global_route.odb
+route: $(FLOW)/12_detail_route.odb
+fill: $(FLOW)/13_fill.odb
+eco: $(FLOW)/14_eco.odb
+gds: $(FLOW)/final.gds
+bitslice-check-routed: $(FLOW)/bitslice_routed.check
+final: $(FLOW)/final.odb $(FLOW)/final.gds $(FINAL_REPORTS) $(FLOW)/routed_small.png $(FLOW)/bitslice_routed.check
 FORCE:
 
 # CI

@@ -12,21 +12,57 @@ proc read_technology {} {
 
 # Corner SS, TT or FF, in every Vt flavour, and the macros' only view. The
 # oldest release of a group is taken, as synthesis reads it at SS.
-proc read_libraries {corner} {
+proc read_libraries {corner {scene ""}} {
+    set files {}
     foreach vt $::vt_flavours {
         foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty [lindex [lsort [glob $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+            lappend files [lindex [lsort [glob $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
         }
-        read_liberty $::platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
-    foreach lib $::macro_libs {
-        read_liberty $lib
+    foreach lib [concat $files $::macro_libs] {
+        if {$scene eq ""} {
+            read_liberty $lib
+        } else {
+            read_liberty -corner $scene $lib
+        }
     }
 }
 
 proc load_stage {stage {corner SS}} {
     read_libraries $corner
     read_db $::flow_dir/$stage.odb
+}
+
+# Slow and fast corners in one session, for repair
+proc load_stage_corners {stage} {
+    define_corners {*}[dict keys $::timing_corners]
+    dict for {scene corner} $::timing_corners {
+        read_libraries $corner $scene
+    }
+    read_db $::flow_dir/$stage.odb
+}
+
+# Constraints as sign-off reads them behind a built tree
+proc read_constraints_after_tree {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+}
+
+# Both modes at both corners, for repair: scenes slow and fast time the
+# functional mode, shift_slow and shift_fast the scan shift.
+proc read_modes_after_tree {} {
+    set_mode func
+    read_constraints_after_tree
+    set_mode shift
+    read_sdc $::env(FLOW_SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+    dict for {scene corner} $::timing_corners {
+        set libraries [concat [get_libs *_${corner}_*] [get_libs fakeram*]]
+        define_scene shift_$scene -mode shift -liberty [lmap library $libraries {get_name $library}]
+    }
+    set_mode func
 }
 
 # Wire values for estimates: the kit's per layer, clock nets on the layer the tree will use
@@ -144,4 +180,97 @@ proc clock_source {net} {
 proc fail {message} {
     puts "ERROR: $message"
     exit 1
+}
+
+# STAGE FIGURES
+# Slack of every scene loaded: the worst end and the sum over failing ends
+proc slack_figures {} {
+    set lines {}
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+        foreach {check delay} {setup max hold min} {
+            set worst ""
+            foreach path [find_timing_paths -corner $scene -path_delay $delay -sort_by_slack -group_path_count 1 -endpoint_path_count 1] {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            set total 0.0
+            set failing 0
+            foreach path [find_timing_paths -corner $scene -path_delay $delay -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+                set total [expr {$total + [get_property $path slack]}]
+                incr failing
+            }
+            lappend lines [format "%-8s %-5s WNS %8.1f ps  TNS %10.1f ps  %6d failing ends" $scene $check $worst $total $failing]
+        }
+    }
+    return $lines
+}
+
+# Cells without taps, fill and macros, with the share of each Vt flavour
+proc cell_figures {} {
+    set count 0
+    set area 0.0
+    set flavours {L 0 R 0 SL 0}
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}
+            || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            continue
+        }
+        incr count
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+            dict incr flavours $flavour
+        }
+    }
+    set line [format "cells %d, area %.1f um2, Vt" $count $area]
+    dict for {flavour cells} $flavours {
+        append line [format " %s %.1f%%" ${flavour}VT [expr {100.0 * $cells / $count}]]
+    }
+    return $line
+}
+
+# Latency of each clock at its registers, midway between early and late as
+# sign-off takes it, with macros and gates left out
+proc clock_figures {} {
+    set lines {}
+    foreach clock [all_clocks] {
+        set latencies {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set inst [[block] findInst [get_full_name [get_property $pin instance]]]
+            if {[is_register $inst]} {
+                lappend latencies [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+            }
+        }
+        set latencies [lsort -real $latencies]
+        set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+        lappend lines [format "clock %-5s %6d registers, insertion delay %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+            [get_name $clock] [llength $latencies] [lindex $latencies 0] [lindex $latencies end] $mean \
+            [expr {[lindex $latencies end] - [lindex $latencies 0]}]]
+    }
+    return $lines
+}
+
+proc write_figures {file lines} {
+    set out [open $file w]
+    puts $out [join $lines \n]
+    close $out
+    puts [join $lines \n]
+}
+
+# Markers in a report of the router's checker; a missing report counts as a fault
+proc route_violations {file} {
+    if {![file exists $file]} {
+        fail "no report of the router's checker at $file"
+    }
+    set report [open $file]
+    set count [regexp -all -line -nocase {^\s*violation type} [read $report]]
+    close $report
+    return $count
+}
+
+# Parasitics of the routed wires, by the kit's extraction rules
+proc extract_routed {} {
+    extract_parasitics -ext_model_file $::platform_dir/$::extraction_rules -for_timing
 }

@@ -26,6 +26,7 @@ set input_buffer_master fakeram7_128x64
 set line_buffer_master fakeram_256x64
 set channel_height 10.0               ;# between the north and south macro pairs
 set macro_halo 1.08                   ;# hard keep-out around every macro
+set macro_spacing 0.072               ;# between macros: the M4 spacing of their wide obstructions
 set hold_room_width 3.24              ;# strip along each macro's pin edge, kept half empty for hold buffers
 set hold_room_density 50
 
@@ -87,6 +88,32 @@ set min_routing_layer M2
 set max_routing_layer M7
 set clock_wire_layer M5
 set worst_paths 20
+
+# CLOCK TREE
+set timing_corners {slow SS fast FF}  ;# scene, then library corner
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_branch_buffer BUFx12_ASAP7_75t_L
+set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_gate_dont_use {ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL}   ;# clock gates stay LVT when the builder sizes them
+set clock_max_skew 30
+set clock_trunk_layers M5-M7
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_R
+set scan_enable_branch_buffer BUFx8_ASAP7_75t_R
+set scan_enable_leaf_loads 24
+set scan_enable_fanout 12
+
+# REPAIR
+set setup_margin 10
+set hold_margin 5
+set hold_cells {HB*xp67_ASAP7_75t_R}  ;# delay cells, barred with the other *xp* cells except for hold repair
+
+# ROUTING
+set global_route_adjustments {}       ;# layer range and share of its tracks held back
+set fill_cells {}                     ;# each flavour, since a gap takes fill of its neighbours' implant
+foreach flavour {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+set extraction_rules rcx_patterns.rules
 
 # IR ESTIMATE
 set ir_supply 0.7

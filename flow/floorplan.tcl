@@ -78,7 +78,7 @@ set line_buffer_height [microns [$line_buffer_master_db getHeight]]
 set centre_x [expr {$die_width / 2.0}]
 set centre_y [expr {$die_height / 2.0}]
 set west_x [snap [expr {$centre_x - $macro_width}] $margin_x $site_width down]
-set east_x [snap [expr {$west_x + $macro_width}] $margin_x $site_width up]
+set east_x [snap [expr {$west_x + $macro_width + $macro_spacing}] $margin_x $site_width up]
 
 # Macro origins lie on rows and put the M4 pins on M4 tracks, which holds
 # on a lattice of macro_grid that starts at the first row doing both.
@@ -109,8 +109,8 @@ for {set i -1} {$i <= 2} {incr i} {
         }
     }
 }
-set north_input_y [snap [expr {$north_line_y + $line_buffer_height}] $lattice $macro_grid up]
-set south_input_y [snap [expr {$south_line_y - $input_buffer_height}] $lattice $macro_grid down]
+set north_input_y [snap [expr {$north_line_y + $line_buffer_height + $macro_spacing}] $lattice $macro_grid up]
+set south_input_y [snap [expr {$south_line_y - $input_buffer_height - $macro_spacing}] $lattice $macro_grid down]
 
 # decoders 0 and 1 west (R0, pins west), 2 and 3 east (MY, pins east); even ones north
 set macro_sites {}

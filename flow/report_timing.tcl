@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# One stage, one mode and one corner a session, as sign-off times them
+set stage $::env(REPORT_STAGE)
+set corner $::env(REPORT_CORNER)
+set mode [file rootname [file tail $::env(REPORT_SDC)]]
+set name ${stage}_${mode}_[string tolower $corner]
+
+load_stage $stage $corner
+set ::clock_tree_built 1
+read_sdc $::env(REPORT_SDC)
+set_propagated_clock [all_clocks]
+set_wire_model
+if {[info exists ::env(REPORT_SPEF)]} {
+    read_spef $::env(REPORT_SPEF)
+} else {
+    estimate_parasitics -placement
+}
+
+set lines [lmap line [slack_figures] {regsub {^default} $line "$mode $corner"}]
+foreach kind {slew capacitance fanout} {
+    set count [regexp -all -line {VIOLATED} [with_output_to_variable report {report_check_types -max_$kind -violators}]]
+    lappend lines "max $kind violations $count"
+}
+write_figures $flow_dir/reports/$name.rpt [concat $lines [clock_figures] [list [cell_figures]]]
+
+set paths $flow_dir/reports/${name}_paths.rpt
+report_checks -path_delay max -group_path_count $worst_paths -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew capacitance fanout} -digits 1 > $paths
+report_checks -path_delay min -group_path_count $worst_paths -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew capacitance fanout} -digits 1 >> $paths
+report_clock_skew >> $paths
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $paths
+exit
