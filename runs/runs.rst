@@ -48,3 +48,33 @@ clocks are ideal, so hold is only meaningful from the tree onwards.
      - not run
      - 162.97 x 261.09
      - 87,349 placed
+   * - `Clock tree and hold <clock_tree.rst>`_
+     - 7c3af48
+     - global route
+     - 30.3
+     - 0
+     - 9.2 (FF)
+     - 0
+     - not run
+     - 163.08 x 261.09
+     - 97,343 placed, 18,983 um2
+   * - `Macro spacing <macro_spacing.rst>`_
+     - 7c3af48
+     - detailed route
+     - 30.3 (global route)
+     - 0
+     - 9.2 (FF, global route)
+     - 0
+     - 12 before, 0 after
+     - 163.08 x 261.09
+     - 97,343 placed, 18,983 um2
+   * - `First routed layout <first_route.rst>`_
+     - 7c3af48
+     - final, sign-off
+     - 55.6 (sign-off), 43.9 (flow)
+     - 0
+     - 7.6 (FF)
+     - 0
+     - 0
+     - 163.08 x 261.09
+     - 97,343 placed, 18,983 um2
