@@ -201,6 +201,19 @@ bitslice-check-routed: $(FLOW)/bitslice_routed.check
 final: $(FLOW)/final.odb $(FLOW)/final.gds $(FINAL_REPORTS) $(FLOW)/routed_small.png $(FLOW)/bitslice_routed.check
 FORCE:
 
+# SIGN-OFF
+# Rebuilds the block to GDS from a clean checkout, runs the project's own
+# checks on the final views, then the sign-off command.
+SIGNOFF_OUT := $(BUILD)/signoff/vdcm_decoder
+
+.PHONY: signoff
+signoff: final
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/check_vt_share.py $(FLOW)/final.def | tee $(BUILD)/checks/vt_share_final.rpt
+	$(MAKE) check-floorplan reset-x scan-shift
+	$(MAKE) reset-x-netlist RESET_X_NETLIST=$(FLOW)/final.v
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)
+
 # CI
 # The bench with its coverage and mutants, the flow through global placement
 # and scan stitching, equivalence of that netlist, the early sign-off on its
