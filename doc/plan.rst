@@ -355,12 +355,16 @@ Each decoder holds about 7,600 registers: the substream funnels that the
 format's fill bound needs (1,536), an 8-beat staging FIFO (1,024), the BP
 windows (1,664), the block buffer (768) and the residual store (480) are the
 largest. ``NUM_DECODERS`` stays at 4, and the planned size is corrected to
-about 87,000 placed cells (run record "First synthesis").
+about 87,000 cells after placement and 97,343 after the clock trees and hold
+repair (run records "First synthesis" and "First routed layout").
 
 Floorplan
 ---------
 
-The outline is derived from the synthesized area at 54% utilization:
+The outline is frozen with the RTL of commit 7c3af48: a die of 163.080 x
+261.090 um and a core of 158.760 x 254.070 um, derived from that RTL's
+synthesized area at 54% utilization and 1.6:1. It never grows. The first
+derivation, one RTL change earlier, was:
 
 =============================================  =================
 item                                           value
