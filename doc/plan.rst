@@ -378,12 +378,15 @@ core at 54%, 1.6:1 (width x height)            158.65 x 254.07 um
 die, with 2.16 um and 3.51 um margins          162.97 x 261.09 um
 =============================================  =================
 
-The eight macros stand in two columns down the middle, back to back
-(x = 64.7 to 98.2 um). The west column is in R0 with its pins facing west and
+The eight macros stand in two columns down the middle, back to back with
+0.074 um between the columns, the M4 spacing of wide shapes (x = 64.7 to
+98.3 um). The west column is in R0 with its pins facing west and
 serves decoders 0 and 1; the east column is mirrored (MY) with its pins
 facing east and serves decoders 2 and 3. From north to south each column
 holds an input buffer, a line buffer, a 12 um channel at mid-height, a line
-buffer and an input buffer. The channel is 12 um rather than 10 because the
+buffer and an input buffer. The south input buffers stand one 2.16 um step
+below their line buffers, because abutting macros left router violations on
+M4 (run record "Macro spacing"). The channel is 12 um rather than 10 because the
 macro origins sit on a 2.16 um lattice, so that the rows and the M4 pin
 tracks both line up. Each macro has a 1.08 um halo, and a 3.24 um strip
 along its pin edge is kept half empty for hold buffers.
