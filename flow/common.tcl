@@ -50,8 +50,8 @@ proc read_constraints_after_tree {} {
     set_propagated_clock [all_clocks]
 }
 
-# Both modes at both corners, for repair: scenes slow and fast time the
-# functional mode, shift_slow and shift_fast the scan shift.
+# Both modes at both corners, for repair. Scenes slow and fast time the
+# functional mode, and shift_slow and shift_fast the scan shift.
 proc read_modes_after_tree {} {
     set_mode func
     read_constraints_after_tree

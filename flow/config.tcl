@@ -26,7 +26,7 @@ set input_buffer_master fakeram7_128x64
 set line_buffer_master fakeram_256x64
 set channel_height 10.0               ;# between the north and south macro pairs
 set macro_halo 1.08                   ;# hard keep-out around every macro
-set macro_spacing 0.072               ;# between macros: the M4 spacing of their wide obstructions
+set macro_spacing 0.072               ;# between macros, for the M4 spacing of their wide obstructions
 set hold_room_width 3.24              ;# strip along each macro's pin edge, kept half empty for hold buffers
 set hold_room_density 50
 
