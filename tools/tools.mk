@@ -38,14 +38,14 @@ $(SYNTH_DIR)/vdcm_decoder.v: $(SYNTH_DIR)/inputs.sha256
 	@cat $(SYNTH_DIR)/cells.rpt
 
 # EQUIVALENCE
-# make eqcheck NETLIST=FILE proves FILE against the RTL; by default the synthesized netlist.
+# make equivalence NETLIST=FILE proves FILE against the RTL; by default the synthesized netlist.
 # eqcheck refuses paths through links, so it runs in the resolved job folder.
 NETLIST ?= $(SYNTH_DIR)/vdcm_decoder.v
 EQ_DIR = $(BUILD)/eqcheck
 EQ_BUDGET_S ?= 3600
 
-.PHONY: eqcheck
-eqcheck: $(NETLIST)
+.PHONY: equivalence
+equivalence: $(NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top vdcm_decoder $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
