@@ -228,7 +228,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out $(CI_BENCH_OUT) \
 	    > $(BUILD)/signoff-ci-bench.log 2>&1 & bench=$$!; \
 	flow_status=0; \
-	$(MAKE) place-global && $(MAKE) eqcheck NETLIST=$(FLOW)/8_resize.v \
+	$(MAKE) place-global && $(MAKE) equivalence NETLIST=$(FLOW)/8_resize.v \
 	    && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW)/8_resize.def --out $(CI_EARLY_OUT) \
 	    && $(MAKE) check-floorplan && $(MAKE) reset-x scan-shift || flow_status=$$?; \
 	bench_status=0; wait $$bench || bench_status=$$?; \
