@@ -38,6 +38,15 @@ scan                   west                     40% of the period
 The pass-through takes exactly two ``clk`` cycles from ``pt_in_`` to
 ``pt_out_``, and its pins lie in bit order under and over the macro spine.
 
+Two ordering rules join the pass-through to the read port:
+
+* The frame-memory controller must finish a write that it sees on
+  ``pt_out_`` before any read request that it accepts in a later cycle.
+* The re-encoder must write back the slice of every job that it requests,
+  ascending, with the slice's last 256-bit word last. Until that word has
+  passed, the block holds scanout reads of the slice, the next frame start
+  and the next re-encoder request.
+
 Power
 -----
 

@@ -112,9 +112,9 @@ Re-encoder jobs
 
 A request names slice (``re_req_slice_row``, ``re_req_slice_col``). The
 decoder of that column decodes it alone and sends it on ``re_px_``.
-``re_req_ready`` is high while no job is waiting or running, and falls for
-one job from its acceptance until its last beat is taken. A request is
-started:
+``re_req_ready`` is high while no job is waiting or running and no
+rewrite is pending (see below). It falls at a request's acceptance. A
+request is started:
 
 * at once while scanout is stopped (``CONTROL.enable`` 0, or between frames
   while it stays 0);
@@ -134,7 +134,32 @@ first pixel beat. The bounds are:
   short rows, already committed ahead of it.
 * Hold-off: in a frame, the gap on ``so_`` from the last beat of a slice
   row to the first beat of the next is at most ``W * H + 2 * R + 2 * P``
-  cycles, plus the cycles ``re_px_ready`` is low in that time.
+  cycles, plus the cycles ``re_px_ready`` is low in that time. Where the
+  next row holds a slice whose rewrite is pending, the gap also ends no
+  later than ``2 * R + 2 * P`` cycles after that slice's last word is on
+  ``pt_in_``, if that is later.
+
+A job is followed by the rewrite of its slice. The re-encoder writes the
+re-encoded slice through the pass-through, word by word in ascending
+address order, and writes the slice's last 256-bit word last, padding
+included. That word is at ``FRAME_BASE + (4 * row + column + 1) * S - 1``
+(modulo 2^24), with the configuration that the job used. The rewrite is
+pending from the job's start until that word leaves on ``pt_out_``. While
+it is pending:
+
+* ``re_req_ready`` stays low, so at most one rewrite is pending;
+* the block requests no word of that slice for scanout, so a scanout
+  decode of the slice reads either the old slice or the new one whole;
+* no frame starts, since the next frame may lay its slices out
+  differently.
+
+A job whose slice is never written back therefore stops scanout at that
+slice. The re-encoder can end the wait by writing the last word again
+unchanged. The frame-memory controller must finish a write that it sees
+on ``pt_out_`` before any read request that it accepts in a later cycle
+(an integration rule). Words of the slice that a scanout decode had
+requested before the job started are not affected, because the
+re-encoder gets the slice's pixels only after the job has started.
 
 ``re_req_slice_col`` values 4 to 7 select column ``re_req_slice_col & 3``.
 The row is not checked against the panel size.
@@ -182,8 +207,10 @@ boundary, which is the last beat of a frame on ``so_``: setting it starts a
 frame, and clearing it lets the current frame finish and then stops. The
 next frame and its configuration are committed only after that beat, so
 frames are separated by about one fetch round trip plus the decoder
-latency. A re-encoder job takes the configuration when it is committed to
-a decoder. A write reaches the decode domain within 24 ``hclk``
+latency. A re-encoder job started while a frame is in flight, from the
+frame's start to its last beat on ``so_``, uses that frame's
+configuration. One started while no frame is in flight uses the latest
+configuration that the decode domain holds. A write reaches the decode domain within 24 ``hclk``
 cycles. ``STATUS``, ``ERRORS`` and ``FRAME_COUNT`` are seen through
 synchronizers, up to 4 ``hclk`` cycles after the decode domain changes
 them. ``ERRORS`` bits with a clear in flight read 0, so a clear shows at
@@ -204,14 +231,20 @@ frame in progress ends, and a re-encoder job is lost. The frame-memory
 controller's read channel and the re-encoder's ports are reset with
 ``rst_n`` (an integration rule), so no read response or re-encoder beat is
 left half done. The registers keep their values and ``STATUS[1]`` reads 1.
-``FRAME_COUNT`` returns to 0. After the reset the domain takes the
-registers again and, if ``CONTROL.enable`` is 1, starts a new frame.
+``FRAME_COUNT`` returns to 0. After the reset the domain takes the whole
+register set again, within 24 ``hclk`` cycles of leaving reset, with no
+register write needed. Until it has arrived, ``re_req_ready`` stays low
+and no frame starts. Then, if ``CONTROL.enable`` is 1, a new frame starts
+at its first slice row, and a request that was offered in the first cycle
+after the reset is accepted and decoded with the registers' values.
 
 The fabric domain (``hresetn``) is reset in the first ``hclk`` cycle in
 which ``hresetn`` is sampled low, one cycle is enough, and an access in the
 first cycle after it rises is served. The registers return to their reset
 values, ``ahb_hreadyout`` stays high, and ``ERRORS`` is cleared. The decode
 domain receives ``CONTROL.enable`` = 0 and stops at the next frame boundary.
+The frame in flight, and any re-encoder job started in it, finish with the
+geometry, bits per pixel and base that the frame started with.
 
 With both resets at once, the block is idle with the reset values once both
 have risen.
@@ -219,13 +252,17 @@ have risen.
 Requests that meet
 ------------------
 
-* A pass-through write to a word that the fetch is reading: the block
-  keeps no order between ``pt_`` and ``fm_``. The frame-memory controller
-  decides which data a read returns.
+* A pass-through write to a slice whose rewrite is pending: the block
+  holds scanout reads of that slice until its last word has left on
+  ``pt_out_`` (see Re-encoder jobs).
+* Any other pass-through write to a word that the fetch is reading: the
+  block keeps no order between ``pt_`` and ``fm_``. The frame-memory
+  controller decides which data a read returns.
 * A re-encoder request for the slice being scanned out: it waits for the
   next slice-row boundary like any other, and its decode reads the frame
   memory as it is then.
-* A register write during a frame: taken at the next frame start.
+* A register write during a frame: taken at the next frame start. A
+  re-encoder job in that frame still uses the frame's configuration.
 * ``rst_n`` and ``hresetn`` at once: as above.
 * A re-encoder request and the end of a frame in the same cycle: the job
   runs before the next frame's first slice row.

@@ -242,6 +242,18 @@ wrappers               ``sram_128x64``, ``sram_256x64``, ``clock_gate``,
                        ``synchronizer``, ``reset_synchronizer``
 =====================  ==========================================================
 
+Job control keeps two copies of the configuration. The frame copy is
+taken at each frame start and serves that frame's slice rows and every
+re-encoder job started inside it, so a register write or a fabric reset
+in mid-frame changes nothing until the frame has ended. Between frames a
+job uses the latest configuration. After a decode-domain reset no job or
+frame starts until the register set has crossed again, which the fabric
+side sends unasked when it sees that reset. After a job, its slice's
+rewrite is pending until the slice's last 256-bit word leaves the
+pass-through's second stage, which job control compares against. Until
+then scanout requests none of that slice's words and no frame starts, so
+a scanout decode reads the old slice or the new one, never a mix.
+
 Each slice decoder reconstructs one block every 16 cycles, so four give
 four pixels a cycle, which is one ``so_`` beat a cycle. There is no margin,
 so a decoder never loses a slot at a slice boundary: the next slice's first
@@ -307,6 +319,13 @@ input buffer   ``fakeram7_128x64``   16.72 x 21.6    128 mux words as a circular
 line buffer    ``fakeram_256x64``    16.72 x 42.0    previous line of the slice, two YCoCg
                                                      pixels a word (26 bits each)
 =============  ====================  ==============  ======================================
+
+The input buffer's port writes one mux word a cycle, half a beat, while a
+response burst arrives at a beat a cycle. An 8-beat staging FIFO in front
+of it takes the difference. The fetch unit counts a beat as outstanding
+from its request until it has left the staging FIFO, and keeps at most 8
+outstanding a decoder, so back-to-back bursts to one decoder fill the FIFO
+at most and ``fm_rsp_ready`` never needs to fall.
 
 Both have a typical timing view only, so sign-off derates them by 10% and
 figures on their paths are estimates. Each wrapper gates its macro's clock
