@@ -45,6 +45,10 @@ module job_control #(
     output wire                    output_job_first_row,
     output wire                    output_job_last_row,
 
+    // REWRITES LEAVING ON THE PASS-THROUGH
+    input  wire                    pass_out_valid,
+    input  wire [23:0]             pass_out_addr,
+
     // PROGRESS
     input  wire                    frame_done,
     input  wire                    reencode_finishing,   // last beat of the re-encoder job taken now
@@ -59,9 +63,11 @@ module job_control #(
     localparam integer LAST_DECODER_INDEX = NUM_DECODERS - 1;
     localparam [1:0]   LAST_DECODER       = LAST_DECODER_INDEX[1:0];
 
-    // Cycles from a configuration change to a settled slice address
-    localparam [3:0] SETTLE_CONFIG  = 4'd15;
-    localparam [3:0] SETTLE_REQUEST = 4'd6;
+    // Cycles from a configuration change to settled geometry, and from a change of the job's
+    // inputs (request, configuration, frame start or end) to a settled slice address
+    localparam [3:0] SETTLE_CONFIG   = 4'd15;
+    localparam [4:0] SETTLE_ADDRESS  = 5'd24;
+    localparam [4:0] SETTLE_REQUEST  = 5'd10;
 
     // GEOMETRY OF THE LATEST CONFIGURATION
     // Recomputed every cycle from the held configuration. Products take a multiple of 0 to 3 of the
@@ -117,6 +123,52 @@ module job_control #(
         geometry_stride_triple_q <= stride_wide + {stride_wide[18:0], 1'b0};
     end
 
+    // CONFIGURATION OF A RE-ENCODER JOB
+    // A job inside a frame uses the frame's copy, and one between frames the latest geometry
+    reg  [6:0]  frame_width_blocks_q;
+    reg  [10:0] frame_block_rows_q;
+    reg  [7:0]  frame_bpp_q;
+    reg  [17:0] frame_stride_q;
+    reg  [19:0] frame_stride_triple_q;
+    reg  [23:0] frame_base_q;
+    reg  [11:0] frame_panel_height_q;
+    reg  [11:0] frame_slice_height_q;
+    reg  [1:0]  frames_in_flight_q;      // a frame being planned or scanned out
+    reg  [1:0]  plan_state_q;
+
+    wire        in_frame = (frames_in_flight_q != 2'd0);
+
+    reg  [6:0]  job_width_blocks_q;
+    reg  [10:0] job_block_rows_q;
+    reg  [7:0]  job_bpp_q;
+    reg  [17:0] job_stride_q;
+    reg  [19:0] job_stride_triple_q;
+    reg  [17:0] job_stride_less_q;       // S - 1
+    reg  [23:0] job_base_q;
+
+    // Held while a started job waits for its decoder, so the job keeps the configuration it started with
+    always @(posedge clk) begin
+        if (plan_state_q != PLAN_REENCODE) begin
+            if (in_frame) begin
+                job_width_blocks_q  <= frame_width_blocks_q;
+                job_block_rows_q    <= frame_block_rows_q;
+                job_bpp_q           <= frame_bpp_q;
+                job_stride_q        <= frame_stride_q;
+                job_stride_triple_q <= frame_stride_triple_q;
+                job_stride_less_q   <= frame_stride_q - 18'd1;
+                job_base_q          <= frame_base_q;
+            end else begin
+                job_width_blocks_q  <= geometry_width_blocks_q;
+                job_block_rows_q    <= geometry_block_rows_q;
+                job_bpp_q           <= geometry_bpp_q;
+                job_stride_q        <= geometry_stride_q;
+                job_stride_triple_q <= geometry_stride_triple_q;
+                job_stride_less_q   <= geometry_stride_q - 18'd1;
+                job_base_q          <= config_frame_base;
+            end
+        end
+    end
+
     // RE-ENCODER SLICE ADDRESS
     reg  [11:0] reencode_row_q;
     reg  [1:0]  reencode_column_q;
@@ -129,18 +181,22 @@ module job_control #(
     reg  [23:0] reencode_offset_q;
     reg  [12:0] reencode_word_low_q;
     reg  [24:0] reencode_address_q;
+    reg  [12:0] reencode_last_low_q;
+    reg  [23:0] reencode_last_q;         // 256-bit word that ends the slice
 
     // Slice index r * 4 + c
     wire [13:0] reencode_slice  = {reencode_row_q, reencode_column_q};
-    wire [21:0] offset_part_0   = multiple(reencode_slice[1:0], stride_wide, geometry_stride_triple_q);
-    wire [21:0] offset_part_1   = multiple(reencode_slice[3:2], stride_wide, geometry_stride_triple_q);
-    wire [21:0] offset_part_2   = multiple(reencode_slice[5:4], stride_wide, geometry_stride_triple_q);
-    wire [21:0] offset_part_3   = multiple(reencode_slice[7:6], stride_wide, geometry_stride_triple_q);
-    wire [21:0] offset_part_4   = multiple(reencode_slice[9:8], stride_wide, geometry_stride_triple_q);
-    wire [21:0] offset_part_5   = multiple(reencode_slice[11:10], stride_wide, geometry_stride_triple_q);
-    wire [21:0] offset_part_6   = multiple(reencode_slice[13:12], stride_wide, geometry_stride_triple_q);
+    wire [19:0] job_stride_wide = {2'd0, job_stride_q};
+    wire [21:0] offset_part_0   = multiple(reencode_slice[1:0], job_stride_wide, job_stride_triple_q);
+    wire [21:0] offset_part_1   = multiple(reencode_slice[3:2], job_stride_wide, job_stride_triple_q);
+    wire [21:0] offset_part_2   = multiple(reencode_slice[5:4], job_stride_wide, job_stride_triple_q);
+    wire [21:0] offset_part_3   = multiple(reencode_slice[7:6], job_stride_wide, job_stride_triple_q);
+    wire [21:0] offset_part_4   = multiple(reencode_slice[9:8], job_stride_wide, job_stride_triple_q);
+    wire [21:0] offset_part_5   = multiple(reencode_slice[11:10], job_stride_wide, job_stride_triple_q);
+    wire [21:0] offset_part_6   = multiple(reencode_slice[13:12], job_stride_wide, job_stride_triple_q);
     // Frame base plus offset in two halves, since a 24-bit ripple missed the period
-    wire [11:0] reencode_word_high = config_frame_base[23:12] + reencode_offset_q[23:12] + {11'd0, reencode_word_low_q[12]};
+    wire [11:0] reencode_word_high = job_base_q[23:12] + reencode_offset_q[23:12] + {11'd0, reencode_word_low_q[12]};
+    wire [11:0] reencode_last_high = reencode_address_q[24:13] + {6'd0, job_stride_less_q[17:12]} + {11'd0, reencode_last_low_q[12]};
 
     always @(posedge clk) begin
         reencode_pair_0_q    <= {2'd0, offset_part_0} + {offset_part_1, 2'd0};
@@ -150,36 +206,65 @@ module job_control #(
         reencode_sum_low_q   <= reencode_pair_0_q + {reencode_pair_1_q, 4'd0};
         reencode_sum_high_q  <= reencode_pair_2_q + {reencode_pair_3_q, 4'd0};
         reencode_offset_q    <= reencode_sum_low_q + {reencode_sum_high_q, 8'd0};
-        reencode_word_low_q  <= {1'b0, config_frame_base[11:0]} + {1'b0, reencode_offset_q[11:0]};
+        reencode_word_low_q  <= {1'b0, job_base_q[11:0]} + {1'b0, reencode_offset_q[11:0]};
         reencode_address_q   <= {reencode_word_high, reencode_word_low_q[11:0], 1'b0};
+        reencode_last_low_q  <= {1'b0, reencode_address_q[12:1]} + {1'b0, job_stride_less_q[11:0]};
+        reencode_last_q      <= {reencode_last_high, reencode_last_low_q[11:0]};
     end
 
     // RE-ENCODER REQUESTS
-    reg  [1:0]  plan_state_q;
     reg  [1:0]  plan_step_q;             // decoder whose fetch job goes next
-    reg  [1:0]  frames_in_flight_q;      // a frame being planned or scanned out
     reg         reencode_pending_q;
     reg         reencode_running_q;
+    reg         rewrite_pending_q;       // the last job's slice is not yet written back
+    reg  [24:0] rewrite_first_q;
+    reg  [23:0] rewrite_last_q;
+    reg         rewrite_done_q;
+    reg         configured_q;            // the registers have crossed since the reset
     reg  [3:0]  settle_q;
+    reg  [4:0]  address_settle_q;
     wire        plan_issue;
 
     wire reencode_accept = re_req_valid & re_req_ready;
-    wire geometry_ready  = (settle_q == 4'd0) & ~config_update;
+    wire geometry_ready  = (settle_q == 4'd0) & ~config_update & configured_q;
+    wire address_ready   = (address_settle_q == 5'd0);
     wire reencode_commit = plan_issue & (plan_state_q == PLAN_REENCODE);
 
     wire reencode_pending_next = (reencode_pending_q | reencode_accept) & ~reencode_commit;
     wire reencode_running_next = (reencode_running_q | reencode_commit) & ~reencode_finishing;
+    wire rewrite_pending_next  = (rewrite_pending_q & ~rewrite_done_q) | reencode_commit;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             reencode_pending_q <= 1'b0;
             reencode_running_q <= 1'b0;
+            rewrite_pending_q  <= 1'b0;
+            configured_q       <= 1'b0;
             re_req_ready       <= 1'b0;
         end else begin
             reencode_pending_q <= reencode_pending_next;
             reencode_running_q <= reencode_running_next;
-            re_req_ready       <= ~reencode_pending_next & ~reencode_running_next;
+            rewrite_pending_q  <= rewrite_pending_next;
+            configured_q       <= configured_q | config_update;
+            re_req_ready       <= ~reencode_pending_next & ~reencode_running_next & ~rewrite_pending_next
+                                & (configured_q | config_update);
         end
+    end
+
+    // The rewrite ends when the slice's last word leaves on pt_out_. Scanout reads of the slice wait
+    // for it, so that a decode never reads old and new words of one slice.
+    always @(posedge clk) begin
+        if (reencode_commit) begin
+            rewrite_first_q <= reencode_address_q;
+            rewrite_last_q  <= reencode_last_q;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            rewrite_done_q <= 1'b0;
+        else
+            rewrite_done_q <= rewrite_pending_q & ~reencode_commit & pass_out_valid & (pass_out_addr == rewrite_last_q);
     end
 
     always @(posedge clk) begin
@@ -197,8 +282,6 @@ module job_control #(
             settle_q <= SETTLE_CONFIG;
         else if (config_update)
             settle_q <= SETTLE_CONFIG;
-        else if (reencode_accept && settle_q < SETTLE_REQUEST)
-            settle_q <= SETTLE_REQUEST;
         else if (settle_q != 4'd0)
             settle_q <= settle_q - 4'd1;
     end
@@ -237,12 +320,6 @@ module job_control #(
     // PLANNER
     // A row is committed when the fetch unit is about to run dry. The fetch then never waits for
     // work, and the commit, which fixes the order of the coded data, comes as late as it can.
-    reg  [6:0]  frame_width_blocks_q;
-    reg  [10:0] frame_block_rows_q;
-    reg  [7:0]  frame_bpp_q;
-    reg  [17:0] frame_stride_q;
-    reg  [11:0] frame_panel_height_q;
-    reg  [11:0] frame_slice_height_q;
     reg         plan_in_frame_q;         // a re-encoder job goes back to the frame's rows
     reg         first_row_q;
     reg  [12:0] row_end_line_q;          // lines covered once the current slice row is done
@@ -251,23 +328,36 @@ module job_control #(
     wire [1:0]  plan_target   = (plan_state_q == PLAN_REENCODE) ? reencode_column_q : plan_step_q;
     wire        lane_free     = fetch_job_space[plan_target]
                               & ~(fetch_job_valid & (fetch_job_decoder == plan_target));
+    wire        row_held      = rewrite_pending_q & (slice_address_q == rewrite_first_q);
     wire        last_row      = (row_end_line_q >= {1'b0, frame_panel_height_q})
                               | (frame_slice_height_q == 12'd0);
     wire        row_boundary  = ((plan_state_q == PLAN_ROW) & (plan_step_q == 2'd0)) | (plan_state_q == PLAN_IDLE);
-    wire        start_reencode = row_boundary & reencode_pending_q & geometry_ready & ~planned_full;
+    wire        start_reencode = row_boundary & reencode_pending_q & geometry_ready & address_ready & ~planned_full;
     // A frame starts only once the previous one has left on so_, so that clearing the enable
     // during a frame makes that frame the last
     wire        start_frame   = (plan_state_q == PLAN_IDLE) & ~reencode_pending_q & config_enable
-                              & geometry_ready & ~planned_full & lane_free & (frames_in_flight_q == 2'd0);
+                              & geometry_ready & ~planned_full & lane_free & ~in_frame & ~rewrite_pending_q;
 
-    assign plan_issue = lane_free & (((plan_state_q == PLAN_ROW) & ~start_reencode
+    assign plan_issue = lane_free & (((plan_state_q == PLAN_ROW) & ~start_reencode & ~row_held
                                       & ~((plan_step_q == 2'd0) & (planned_full | reencode_pending_q)))
                                      | (plan_state_q == PLAN_REENCODE));
 
+    // The job's address settles after a request, a configuration, or a frame start or end
+    always @(posedge clk) begin
+        if (!rst_n)
+            address_settle_q <= SETTLE_ADDRESS;
+        else if (config_update)
+            address_settle_q <= SETTLE_ADDRESS;
+        else if ((reencode_accept || start_frame || frame_done) && address_settle_q < SETTLE_REQUEST)
+            address_settle_q <= SETTLE_REQUEST;
+        else if (address_settle_q != 5'd0)
+            address_settle_q <= address_settle_q - 5'd1;
+    end
+
     always @(*) begin
         if (plan_state_q == PLAN_REENCODE)
-            planned_entry = {1'b1, reencode_column_q, 1'b0, 1'b0, geometry_width_blocks_q, geometry_block_rows_q,
-                             geometry_bpp_q, geometry_stride_q[16:0]};
+            planned_entry = {1'b1, reencode_column_q, 1'b0, 1'b0, job_width_blocks_q, job_block_rows_q,
+                             job_bpp_q, job_stride_q[16:0]};
         else
             planned_entry = {1'b0, 2'd0, first_row_q, last_row, frame_width_blocks_q, frame_block_rows_q,
                              frame_bpp_q, frame_stride_q[16:0]};
@@ -275,12 +365,14 @@ module job_control #(
 
     always @(posedge clk) begin
         if (start_frame) begin
-            frame_width_blocks_q <= geometry_width_blocks_q;
-            frame_block_rows_q   <= geometry_block_rows_q;
-            frame_bpp_q          <= geometry_bpp_q;
-            frame_stride_q       <= geometry_stride_q;
-            frame_panel_height_q <= config_panel_height;
-            frame_slice_height_q <= config_slice_height;
+            frame_width_blocks_q  <= geometry_width_blocks_q;
+            frame_block_rows_q    <= geometry_block_rows_q;
+            frame_bpp_q           <= geometry_bpp_q;
+            frame_stride_q        <= geometry_stride_q;
+            frame_stride_triple_q <= geometry_stride_triple_q;
+            frame_base_q          <= config_frame_base;
+            frame_panel_height_q  <= config_panel_height;
+            frame_slice_height_q  <= config_slice_height;
         end
     end
 
@@ -302,7 +394,7 @@ module job_control #(
                 fetch_job_decoder <= plan_target;
                 if (plan_state_q == PLAN_REENCODE) begin
                     fetch_job_address <= reencode_address_q;
-                    fetch_job_beats   <= {geometry_stride_q[16:0], 1'b0};
+                    fetch_job_beats   <= {job_stride_q[16:0], 1'b0};
                 end else begin
                     fetch_job_address <= slice_address_q;
                     fetch_job_beats   <= {frame_stride_q[16:0], 1'b0};
@@ -395,11 +487,12 @@ module job_control #(
 
     // Panel width is a multiple of 32, columns 4 to 7 alias 0 to 3, and legal strides fit 17 bits.
     // The partial products' top bits are zero or lie above the 24-bit word address.
-    wire unused_bits = &{1'b0, config_panel_width[4:0], re_req_slice_col[2], frame_stride_q[17], geometry_stride_q[17],
+    wire unused_bits = &{1'b0, config_panel_width[4:0], re_req_slice_col[2], frame_stride_q[17], job_stride_q[17],
                          bits_part_1[21:20], bits_part_3[21:20], offset_part_2[21:20], offset_part_3[21:18],
                          offset_part_4[21:16], offset_part_5[21:14], offset_part_6[21:12]};
 
     // STATUS
+    // Busy also covers a pending rewrite, because it holds scanout back
     always @(posedge clk) begin
         if (!rst_n)
             frames_in_flight_q <= 2'd0;
@@ -414,7 +507,7 @@ module job_control #(
             busy <= 1'b0;
         else
             busy <= (plan_state_q != PLAN_IDLE) | ~planned_empty | (frames_in_flight_q != 2'd0)
-                  | reencode_pending_q | reencode_running_q | ~decoders_idle;
+                  | reencode_pending_q | reencode_running_q | rewrite_pending_q | ~decoders_idle;
     end
 
 endmodule

@@ -220,6 +220,8 @@ module vdcm_decoder #(
         .output_job_block_rows   (output_job_block_rows),
         .output_job_first_row    (output_job_first_row),
         .output_job_last_row     (output_job_last_row),
+        .pass_out_valid          (pt_out_valid),
+        .pass_out_addr           (pt_out_addr),
         .frame_done              (frame_done),
         .reencode_finishing      (reencode_finishing),
         .decoders_idle           (&decoder_idle),
