@@ -20,6 +20,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*DC_* *DF*_A
 # FLOORPLAN
 set target_utilization 0.54
 set aspect_ratio 1.6                  ;# height over width, long sides east and west
+set core_size {158.760 254.070}       ;# frozen at RTL freeze, at the target utilization of that netlist
 set core_margin {2.16 3.51}           ;# die edge to core, east and west then north and south, so the die is 1.6:1 too
 set macro_grid 2.16                   ;# macro origins, so that rows and the M4 pin tracks both line up
 set input_buffer_master fakeram7_128x64

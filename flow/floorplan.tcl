@@ -44,18 +44,13 @@ set row_height [microns [$site getHeight]]
 set tap_master_db [[ord::get_db] findMaster $tap_master]
 set tap_area [expr {[microns [$tap_master_db getWidth]] * $row_height}]
 
-# Taps depend on the outline, so size it twice
-set tap_area_estimate 0.0
-for {set pass 0} {$pass < 2} {incr pass} {
-    set placed_area [expr {$cell_area + $scan_area + $tap_area_estimate + $macro_area}]
-    set core_area [expr {$placed_area / $target_utilization}]
-    set core_width [expr {$site_width * ceil(sqrt($core_area / $aspect_ratio) / $site_width)}]
-    set core_height [expr {$row_height * ceil($aspect_ratio * $core_width / $row_height)}]
-    set rows [expr {round($core_height / $row_height)}]
-    # end caps at the core edges and on both sides of the spine, taps staggered row by row
-    set taps_per_row [expr {4 + $core_width / (4.0 * $tap_distance)}]
-    set tap_area_estimate [expr {$rows * $taps_per_row * $tap_area}]
-}
+# The core was sized at RTL freeze to the target utilization and is not resized since
+lassign $core_size core_width core_height
+set rows [expr {round($core_height / $row_height)}]
+# end caps at the core edges and on both sides of the spine, taps staggered row by row
+set taps_per_row [expr {4 + $core_width / (4.0 * $tap_distance)}]
+set tap_area_estimate [expr {$rows * $taps_per_row * $tap_area}]
+set placed_area [expr {$cell_area + $scan_area + $tap_area_estimate + $macro_area}]
 lassign $core_margin margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]

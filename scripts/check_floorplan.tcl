@@ -33,6 +33,10 @@ set aspect [expr {double([$die dy]) / [$die dx]}]
 if {abs($aspect - $aspect_ratio) > 0.01} {
     lappend faults [format "die is %.3f:1" $aspect]
 }
+lassign $core_size frozen_width frozen_height
+if {[$core dx] != [dbu $frozen_width] || [$core dy] != [dbu $frozen_height]} {
+    lappend faults [format "core is %.3f x %.3f um, frozen at %.3f x %.3f" [microns [$core dx]] [microns [$core dy]] $frozen_width $frozen_height]
+}
 result outline $faults [format "die %.3f x %.3f um, %.3f:1, long sides east and west" [microns [$die dx]] [microns [$die dy]] $aspect]
 
 # MACROS
