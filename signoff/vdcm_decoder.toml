@@ -1,4 +1,4 @@
-include = "signoff/vdcm_decoder.limits.toml"
+include = ["signoff/vdcm_decoder.limits.toml", "signoff/vdcm_decoder.sources.toml"]
 design = "design.json"
 
 [files]
@@ -96,40 +96,7 @@ reason = "Gray-coded frame count, one two-stage synchronizer a bit on hclk"
 
 # POWER
 # The chip's pad-layer grid feeds every M9 strap through V9, from 12.5 um above the strap's south
-# end and then every 25 um. The points below are the strap centres of the present outline
-# (162.972 x 261.090 um) and must be written again from the power grid whenever the outline changes.
+# end and then every 25 um. The points are in signoff/vdcm_decoder.sources.toml, written from the
+# built grid by make power-sources.
 [power]
 workload = "test=workload"
-sources.VDD = [
-    ["M9", 4.86, 14.222], ["M9", 4.86, 39.222], ["M9", 4.86, 64.222], ["M9", 4.86, 89.222], ["M9", 4.86, 114.222], ["M9", 4.86, 139.222], ["M9", 4.86, 164.222], ["M9", 4.86, 189.222], ["M9", 4.86, 214.222], ["M9", 4.86, 239.222],
-    ["M9", 15.66, 14.222], ["M9", 15.66, 39.222], ["M9", 15.66, 64.222], ["M9", 15.66, 89.222], ["M9", 15.66, 114.222], ["M9", 15.66, 139.222], ["M9", 15.66, 164.222], ["M9", 15.66, 189.222], ["M9", 15.66, 214.222], ["M9", 15.66, 239.222],
-    ["M9", 26.46, 14.222], ["M9", 26.46, 39.222], ["M9", 26.46, 64.222], ["M9", 26.46, 89.222], ["M9", 26.46, 114.222], ["M9", 26.46, 139.222], ["M9", 26.46, 164.222], ["M9", 26.46, 189.222], ["M9", 26.46, 214.222], ["M9", 26.46, 239.222],
-    ["M9", 37.26, 14.222], ["M9", 37.26, 39.222], ["M9", 37.26, 64.222], ["M9", 37.26, 89.222], ["M9", 37.26, 114.222], ["M9", 37.26, 139.222], ["M9", 37.26, 164.222], ["M9", 37.26, 189.222], ["M9", 37.26, 214.222], ["M9", 37.26, 239.222],
-    ["M9", 48.06, 14.222], ["M9", 48.06, 39.222], ["M9", 48.06, 64.222], ["M9", 48.06, 89.222], ["M9", 48.06, 114.222], ["M9", 48.06, 139.222], ["M9", 48.06, 164.222], ["M9", 48.06, 189.222], ["M9", 48.06, 214.222], ["M9", 48.06, 239.222],
-    ["M9", 58.86, 14.222], ["M9", 58.86, 39.222], ["M9", 58.86, 64.222], ["M9", 58.86, 89.222], ["M9", 58.86, 114.222], ["M9", 58.86, 139.222], ["M9", 58.86, 164.222], ["M9", 58.86, 189.222], ["M9", 58.86, 214.222], ["M9", 58.86, 239.222],
-    ["M9", 69.66, 14.222], ["M9", 69.66, 39.222], ["M9", 69.66, 64.222], ["M9", 69.66, 89.222], ["M9", 69.66, 114.222], ["M9", 69.66, 139.222], ["M9", 69.66, 164.222], ["M9", 69.66, 189.222], ["M9", 69.66, 214.222], ["M9", 69.66, 239.222],
-    ["M9", 80.46, 14.222], ["M9", 80.46, 39.222], ["M9", 80.46, 64.222], ["M9", 80.46, 89.222], ["M9", 80.46, 114.222], ["M9", 80.46, 139.222], ["M9", 80.46, 164.222], ["M9", 80.46, 189.222], ["M9", 80.46, 214.222], ["M9", 80.46, 239.222],
-    ["M9", 91.26, 14.222], ["M9", 91.26, 39.222], ["M9", 91.26, 64.222], ["M9", 91.26, 89.222], ["M9", 91.26, 114.222], ["M9", 91.26, 139.222], ["M9", 91.26, 164.222], ["M9", 91.26, 189.222], ["M9", 91.26, 214.222], ["M9", 91.26, 239.222],
-    ["M9", 102.06, 14.222], ["M9", 102.06, 39.222], ["M9", 102.06, 64.222], ["M9", 102.06, 89.222], ["M9", 102.06, 114.222], ["M9", 102.06, 139.222], ["M9", 102.06, 164.222], ["M9", 102.06, 189.222], ["M9", 102.06, 214.222], ["M9", 102.06, 239.222],
-    ["M9", 112.86, 14.222], ["M9", 112.86, 39.222], ["M9", 112.86, 64.222], ["M9", 112.86, 89.222], ["M9", 112.86, 114.222], ["M9", 112.86, 139.222], ["M9", 112.86, 164.222], ["M9", 112.86, 189.222], ["M9", 112.86, 214.222], ["M9", 112.86, 239.222],
-    ["M9", 123.66, 14.222], ["M9", 123.66, 39.222], ["M9", 123.66, 64.222], ["M9", 123.66, 89.222], ["M9", 123.66, 114.222], ["M9", 123.66, 139.222], ["M9", 123.66, 164.222], ["M9", 123.66, 189.222], ["M9", 123.66, 214.222], ["M9", 123.66, 239.222],
-    ["M9", 134.46, 14.222], ["M9", 134.46, 39.222], ["M9", 134.46, 64.222], ["M9", 134.46, 89.222], ["M9", 134.46, 114.222], ["M9", 134.46, 139.222], ["M9", 134.46, 164.222], ["M9", 134.46, 189.222], ["M9", 134.46, 214.222], ["M9", 134.46, 239.222],
-    ["M9", 145.26, 14.222], ["M9", 145.26, 39.222], ["M9", 145.26, 64.222], ["M9", 145.26, 89.222], ["M9", 145.26, 114.222], ["M9", 145.26, 139.222], ["M9", 145.26, 164.222], ["M9", 145.26, 189.222], ["M9", 145.26, 214.222], ["M9", 145.26, 239.222],
-    ["M9", 156.06, 14.222], ["M9", 156.06, 39.222], ["M9", 156.06, 64.222], ["M9", 156.06, 89.222], ["M9", 156.06, 114.222], ["M9", 156.06, 139.222], ["M9", 156.06, 164.222], ["M9", 156.06, 189.222], ["M9", 156.06, 214.222], ["M9", 156.06, 239.222],
-]
-sources.VSS = [
-    ["M9", 10.26, 14.222], ["M9", 10.26, 39.222], ["M9", 10.26, 64.222], ["M9", 10.26, 89.222], ["M9", 10.26, 114.222], ["M9", 10.26, 139.222], ["M9", 10.26, 164.222], ["M9", 10.26, 189.222], ["M9", 10.26, 214.222], ["M9", 10.26, 239.222],
-    ["M9", 21.06, 14.222], ["M9", 21.06, 39.222], ["M9", 21.06, 64.222], ["M9", 21.06, 89.222], ["M9", 21.06, 114.222], ["M9", 21.06, 139.222], ["M9", 21.06, 164.222], ["M9", 21.06, 189.222], ["M9", 21.06, 214.222], ["M9", 21.06, 239.222],
-    ["M9", 31.86, 14.222], ["M9", 31.86, 39.222], ["M9", 31.86, 64.222], ["M9", 31.86, 89.222], ["M9", 31.86, 114.222], ["M9", 31.86, 139.222], ["M9", 31.86, 164.222], ["M9", 31.86, 189.222], ["M9", 31.86, 214.222], ["M9", 31.86, 239.222],
-    ["M9", 42.66, 14.222], ["M9", 42.66, 39.222], ["M9", 42.66, 64.222], ["M9", 42.66, 89.222], ["M9", 42.66, 114.222], ["M9", 42.66, 139.222], ["M9", 42.66, 164.222], ["M9", 42.66, 189.222], ["M9", 42.66, 214.222], ["M9", 42.66, 239.222],
-    ["M9", 53.46, 14.222], ["M9", 53.46, 39.222], ["M9", 53.46, 64.222], ["M9", 53.46, 89.222], ["M9", 53.46, 114.222], ["M9", 53.46, 139.222], ["M9", 53.46, 164.222], ["M9", 53.46, 189.222], ["M9", 53.46, 214.222], ["M9", 53.46, 239.222],
-    ["M9", 64.26, 14.222], ["M9", 64.26, 39.222], ["M9", 64.26, 64.222], ["M9", 64.26, 89.222], ["M9", 64.26, 114.222], ["M9", 64.26, 139.222], ["M9", 64.26, 164.222], ["M9", 64.26, 189.222], ["M9", 64.26, 214.222], ["M9", 64.26, 239.222],
-    ["M9", 75.06, 14.222], ["M9", 75.06, 39.222], ["M9", 75.06, 64.222], ["M9", 75.06, 89.222], ["M9", 75.06, 114.222], ["M9", 75.06, 139.222], ["M9", 75.06, 164.222], ["M9", 75.06, 189.222], ["M9", 75.06, 214.222], ["M9", 75.06, 239.222],
-    ["M9", 85.86, 14.222], ["M9", 85.86, 39.222], ["M9", 85.86, 64.222], ["M9", 85.86, 89.222], ["M9", 85.86, 114.222], ["M9", 85.86, 139.222], ["M9", 85.86, 164.222], ["M9", 85.86, 189.222], ["M9", 85.86, 214.222], ["M9", 85.86, 239.222],
-    ["M9", 96.66, 14.222], ["M9", 96.66, 39.222], ["M9", 96.66, 64.222], ["M9", 96.66, 89.222], ["M9", 96.66, 114.222], ["M9", 96.66, 139.222], ["M9", 96.66, 164.222], ["M9", 96.66, 189.222], ["M9", 96.66, 214.222], ["M9", 96.66, 239.222],
-    ["M9", 107.46, 14.222], ["M9", 107.46, 39.222], ["M9", 107.46, 64.222], ["M9", 107.46, 89.222], ["M9", 107.46, 114.222], ["M9", 107.46, 139.222], ["M9", 107.46, 164.222], ["M9", 107.46, 189.222], ["M9", 107.46, 214.222], ["M9", 107.46, 239.222],
-    ["M9", 118.26, 14.222], ["M9", 118.26, 39.222], ["M9", 118.26, 64.222], ["M9", 118.26, 89.222], ["M9", 118.26, 114.222], ["M9", 118.26, 139.222], ["M9", 118.26, 164.222], ["M9", 118.26, 189.222], ["M9", 118.26, 214.222], ["M9", 118.26, 239.222],
-    ["M9", 129.06, 14.222], ["M9", 129.06, 39.222], ["M9", 129.06, 64.222], ["M9", 129.06, 89.222], ["M9", 129.06, 114.222], ["M9", 129.06, 139.222], ["M9", 129.06, 164.222], ["M9", 129.06, 189.222], ["M9", 129.06, 214.222], ["M9", 129.06, 239.222],
-    ["M9", 139.86, 14.222], ["M9", 139.86, 39.222], ["M9", 139.86, 64.222], ["M9", 139.86, 89.222], ["M9", 139.86, 114.222], ["M9", 139.86, 139.222], ["M9", 139.86, 164.222], ["M9", 139.86, 189.222], ["M9", 139.86, 214.222], ["M9", 139.86, 239.222],
-    ["M9", 150.66, 14.222], ["M9", 150.66, 39.222], ["M9", 150.66, 64.222], ["M9", 150.66, 89.222], ["M9", 150.66, 114.222], ["M9", 150.66, 139.222], ["M9", 150.66, 164.222], ["M9", 150.66, 189.222], ["M9", 150.66, 214.222], ["M9", 150.66, 239.222],
-]
