@@ -134,10 +134,20 @@ first pixel beat. The bounds are:
   short rows, already committed ahead of it.
 * Hold-off: in a frame, the gap on ``so_`` from the last beat of a slice
   row to the first beat of the next is at most ``W * H + 2 * R + 2 * P``
-  cycles, plus the cycles ``re_px_ready`` is low in that time. Where the
-  next row holds a slice whose rewrite is pending, the gap also ends no
-  later than ``2 * R + 2 * P`` cycles after that slice's last word is on
-  ``pt_in_``, if that is later.
+  cycles, plus the cycles ``re_px_ready`` is low in that time. Before the
+  first row of the frame that holds a job's slice, the gap also ends no
+  later than ``L`` cycles after the slice's last word is on ``pt_in_``
+  (see below), if that is later.
+
+A frame, the first slice row after a job, and a row that waited for a
+rewrite start from empty input buffers. Their first beat goes out once
+every decoder has its first block and its input buffer holds 64 beats or
+the rest of its current and next slice, so that no decoder runs dry in
+the row. With at most 8 beats outstanding a decoder this takes up to
+eight round trips, and the start latency is
+``L = 8 * (R + 24) + P`` cycles from the block's first request for the
+row. Frames that follow one another are separated by at most ``L + 16``
+cycles.
 
 A job is followed by the rewrite of its slice. The re-encoder writes the
 re-encoded slice through the pass-through, word by word in ascending
@@ -151,7 +161,11 @@ it is pending:
 * the block requests no word of that slice for scanout, so a scanout
   decode of the slice reads either the old slice or the new one whole;
 * no frame starts, since the next frame may lay its slices out
-  differently.
+  differently. A frame starts when the block commits its first slice row,
+  after the previous frame's last beat and before its own
+  ``so_frame_start``. A job accepted between those two points can belong
+  to either frame, and takes that frame's configuration or the latest one
+  accordingly.
 
 A job whose slice is never written back therefore stops scanout at that
 slice. The re-encoder can end the wait by writing the last word again
@@ -187,7 +201,8 @@ offset   name             access  reset        bits
 0x00     CONTROL          RW      0            [0] enable: run frames back to back
 0x04     STATUS           RO      --           [0] busy: a frame or a job is
                                                running; [1] the decode domain
-                                               is in reset
+                                               is in reset or has not yet
+                                               taken the registers again
 0x08     ERRORS           RW1C    0            [0] invalid mode, [1] substream
                                                overflow, [2] substream
                                                underflow; sticky
@@ -206,8 +221,7 @@ effect at the next one. ``CONTROL.enable`` is sampled at each frame
 boundary, which is the last beat of a frame on ``so_``: setting it starts a
 frame, and clearing it lets the current frame finish and then stops. The
 next frame and its configuration are committed only after that beat, so
-frames are separated by about one fetch round trip plus the decoder
-latency. A re-encoder job started while a frame is in flight, from the
+frames are separated by the start latency ``L`` (see Re-encoder jobs). A re-encoder job started while a frame is in flight, from the
 frame's start to its last beat on ``so_``, uses that frame's
 configuration. One started while no frame is in flight uses the latest
 configuration that the decode domain holds. A write reaches the decode domain within 24 ``hclk``
@@ -230,11 +244,13 @@ in reset, ``fm_req_valid``, ``fm_rsp_ready``, ``re_req_ready``,
 frame in progress ends, and a re-encoder job is lost. The frame-memory
 controller's read channel and the re-encoder's ports are reset with
 ``rst_n`` (an integration rule), so no read response or re-encoder beat is
-left half done. The registers keep their values and ``STATUS[1]`` reads 1.
-``FRAME_COUNT`` returns to 0. After the reset the domain takes the whole
-register set again, within 24 ``hclk`` cycles of leaving reset, with no
-register write needed. Until it has arrived, ``re_req_ready`` stays low
-and no frame starts. Then, if ``CONTROL.enable`` is 1, a new frame starts
+left half done. The registers keep their values. ``FRAME_COUNT`` returns
+to 0. After the reset the domain takes the whole register set again,
+within 24 ``hclk`` cycles of leaving reset, with no register write needed.
+A set that was on its way when the reset came is dropped, because
+registers written during the reset may be missing from it. ``STATUS[1]``
+reads 1 from the reset until the new set has arrived, and in that time
+``re_req_ready`` stays low and no frame starts. Then, if ``CONTROL.enable`` is 1, a new frame starts
 at its first slice row, and a request that was offered in the first cycle
 after the reset is accepted and decoded with the registers' values.
 
