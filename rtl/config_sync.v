@@ -93,8 +93,10 @@ module config_sync (
     end
 
     // HANDSHAKE, DECODE SIDE
-    wire request_sync;
-    reg  acknowledge_q;
+    wire       request_sync;
+    reg        acknowledge_q;
+    reg  [1:0] sync_fill_q;              // synchronizer stages not yet refilled after reset
+    reg        request_low_seen_q;
 
     synchronizer #(.STAGES(3)) u_request_sync (
         .clk      (clk),
@@ -103,14 +105,23 @@ module config_sync (
         .data_out (request_sync)
     );
 
-    // Every rising request takes the held data, also one that follows a reset of either side
-    wire capture = request_sync & ~acknowledge_q;
+    // A request already high when the synchronizer has refilled after a reset may carry data from
+    // before register writes made during that reset. It is acknowledged without taking its data, and
+    // only a request that rises after that is taken.
+    wire sync_filled = (sync_fill_q == 2'd0);
+    wire capture     = sync_filled & request_sync & ~acknowledge_q & request_low_seen_q;
 
     always @(posedge clk) begin
-        if (!rst_n)
-            acknowledge_q <= 1'b0;
-        else
-            acknowledge_q <= request_sync;
+        if (!rst_n) begin
+            sync_fill_q        <= 2'd3;
+            request_low_seen_q <= 1'b0;
+            acknowledge_q      <= 1'b0;
+        end else begin
+            if (!sync_filled)
+                sync_fill_q <= sync_fill_q - 2'd1;
+            request_low_seen_q <= request_low_seen_q | (sync_filled & ~request_sync);
+            acknowledge_q      <= sync_filled & request_sync;
+        end
     end
 
     always @(posedge clk) begin
@@ -144,10 +155,11 @@ module config_sync (
     wire [2:0]  errors_cleared    = capture ? hold_errors_clear_q : 3'b000;
     wire [15:0] frame_count_next  = frame_count_q + 16'd1;
 
+    // Shown as in reset until the registers have arrived again, so the fabric side keeps sending them
     always @(posedge clk) begin
         if (!rst_n)
             decode_reset_q <= 1'b1;
-        else
+        else if (capture)
             decode_reset_q <= 1'b0;
     end
 

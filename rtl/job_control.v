@@ -44,6 +44,7 @@ module job_control #(
     output wire [10:0]             output_job_block_rows,
     output wire                    output_job_first_row,
     output wire                    output_job_last_row,
+    output wire                    output_job_resync,    // a row that waited for a rewrite starts like a frame
 
     // REWRITES LEAVING ON THE PASS-THROUGH
     input  wire                    pass_out_valid,
@@ -217,7 +218,7 @@ module job_control #(
     reg         reencode_pending_q;
     reg         reencode_running_q;
     reg         rewrite_pending_q;       // the last job's slice is not yet written back
-    reg  [24:0] rewrite_first_q;
+    reg  [11:0] rewrite_row_q;
     reg  [23:0] rewrite_last_q;
     reg         rewrite_done_q;
     reg         configured_q;            // the registers have crossed since the reset
@@ -251,12 +252,13 @@ module job_control #(
         end
     end
 
-    // The rewrite ends when the slice's last word leaves on pt_out_. Scanout reads of the slice wait
-    // for it, so that a decode never reads old and new words of one slice.
+    // The rewrite ends when the slice's last word leaves on pt_out_. The scanout row that holds the
+    // slice waits for it, so that a decode never reads old and new words of one slice. The whole row
+    // waits, because a decoder that started late would stall the row on so_.
     always @(posedge clk) begin
         if (reencode_commit) begin
-            rewrite_first_q <= reencode_address_q;
-            rewrite_last_q  <= reencode_last_q;
+            rewrite_row_q  <= reencode_row_q;
+            rewrite_last_q <= reencode_last_q;
         end
     end
 
@@ -290,12 +292,12 @@ module job_control #(
     // Rows and re-encoder jobs whose fetch jobs are out, in order, waiting for the decoders
     wire        planned_empty;
     wire        planned_full;
-    wire [47:0] planned_head;
-    reg  [47:0] planned_entry;
+    wire [48:0] planned_head;
+    reg  [48:0] planned_entry;
     wire        planned_pop;
 
     register_fifo #(
-        .WIDTH      (48),
+        .WIDTH      (49),
         .INDEX_BITS (2)
     ) u_planned_fifo (
         .clk       (clk),
@@ -308,6 +310,7 @@ module job_control #(
         .full      (planned_full)
     );
 
+    wire        head_resync        = planned_head[48];
     wire        head_reencode      = planned_head[47];
     wire [1:0]  head_decoder       = planned_head[46:45];
     wire        head_first_row     = planned_head[44];
@@ -324,11 +327,13 @@ module job_control #(
     reg         first_row_q;
     reg  [12:0] row_end_line_q;          // lines covered once the current slice row is done
     reg  [24:0] slice_address_q;         // first 128-bit word of the next scanout slice
+    reg  [11:0] plan_row_q;              // slice row of the next scanout fetch job
+    reg         row_waited_q;            // the row being planned waited for a rewrite
 
     wire [1:0]  plan_target   = (plan_state_q == PLAN_REENCODE) ? reencode_column_q : plan_step_q;
     wire        lane_free     = fetch_job_space[plan_target]
                               & ~(fetch_job_valid & (fetch_job_decoder == plan_target));
-    wire        row_held      = rewrite_pending_q & (slice_address_q == rewrite_first_q);
+    wire        row_held      = rewrite_pending_q & (plan_row_q == rewrite_row_q);
     wire        last_row      = (row_end_line_q >= {1'b0, frame_panel_height_q})
                               | (frame_slice_height_q == 12'd0);
     wire        row_boundary  = ((plan_state_q == PLAN_ROW) & (plan_step_q == 2'd0)) | (plan_state_q == PLAN_IDLE);
@@ -356,10 +361,10 @@ module job_control #(
 
     always @(*) begin
         if (plan_state_q == PLAN_REENCODE)
-            planned_entry = {1'b1, reencode_column_q, 1'b0, 1'b0, job_width_blocks_q, job_block_rows_q,
+            planned_entry = {1'b0, 1'b1, reencode_column_q, 1'b0, 1'b0, job_width_blocks_q, job_block_rows_q,
                              job_bpp_q, job_stride_q[16:0]};
         else
-            planned_entry = {1'b0, 2'd0, first_row_q, last_row, frame_width_blocks_q, frame_block_rows_q,
+            planned_entry = {row_waited_q, 1'b0, 2'd0, first_row_q, last_row, frame_width_blocks_q, frame_block_rows_q,
                              frame_bpp_q, frame_stride_q[16:0]};
     end
 
@@ -381,6 +386,8 @@ module job_control #(
             plan_state_q      <= PLAN_IDLE;
             plan_step_q       <= 2'd0;
             plan_in_frame_q   <= 1'b0;
+            plan_row_q        <= 12'd0;
+            row_waited_q      <= 1'b0;
             first_row_q       <= 1'b0;
             row_end_line_q    <= 13'd0;
             slice_address_q   <= 25'd0;
@@ -408,6 +415,7 @@ module job_control #(
                         plan_state_q    <= PLAN_REENCODE;
                     end else if (start_frame) begin
                         plan_step_q     <= 2'd0;
+                        plan_row_q      <= 12'd0;
                         first_row_q     <= 1'b1;
                         row_end_line_q  <= {1'b0, config_slice_height};
                         slice_address_q <= {config_frame_base, 1'b0};
@@ -417,6 +425,8 @@ module job_control #(
 
                 // At the slice-row boundary, before its first fetch job is out, a row yields to a waiting re-encoder job
                 PLAN_ROW: begin
+                    if (row_held)
+                        row_waited_q <= 1'b1;
                     if (start_reencode) begin
                         plan_in_frame_q <= 1'b1;
                         plan_state_q    <= PLAN_REENCODE;
@@ -424,6 +434,8 @@ module job_control #(
                         slice_address_q <= slice_address_q + {6'd0, frame_stride_q, 1'b0};
                         plan_step_q     <= plan_step_q + 2'd1;
                         if (plan_step_q == LAST_DECODER) begin
+                            plan_row_q     <= plan_row_q + 12'd1;
+                            row_waited_q   <= 1'b0;
                             first_row_q    <= 1'b0;
                             row_end_line_q <= row_end_line_q + {1'b0, frame_slice_height_q};
                             if (last_row)
@@ -484,6 +496,7 @@ module job_control #(
     assign output_job_block_rows   = head_block_rows;
     assign output_job_first_row    = head_first_row;
     assign output_job_last_row     = head_last_row;
+    assign output_job_resync       = head_resync;
 
     // Panel width is a multiple of 32, columns 4 to 7 alias 0 to 3, and legal strides fit 17 bits.
     // The partial products' top bits are zero or lie above the 24-bit word address.

@@ -15,6 +15,7 @@ module pixel_output #(
     input  wire [10:0]                job_block_rows,
     input  wire                       job_first_row,
     input  wire                       job_last_row,
+    input  wire                       job_resync,
 
     // DECODER PIXELS
     input  wire [NUM_DECODERS-1:0]    px_valid,
@@ -46,8 +47,9 @@ module pixel_output #(
     // JOB QUEUE
     wire        queue_empty;
     wire        queue_full;
-    wire [22:0] queue_head;
+    wire [23:0] queue_head;
 
+    wire        head_resync       = queue_head[23];
     wire        head_reencode     = queue_head[22];
     wire [1:0]  head_decoder      = queue_head[21:20];
     wire [6:0]  head_width_blocks = queue_head[19:13];
@@ -76,9 +78,9 @@ module pixel_output #(
 
     wire path_ready    = current_reencode_q ? ~re_skid_valid_q : ~so_skid_valid_q;
 
-    // A frame, or the first row after a re-encoder job, starts once every decoder has its first
-    // block and its input buffer is as full as the fetch can make it. No decoder then runs dry
-    // before its next response arrives.
+    // A frame, the first row after a re-encoder job, and a row that waited for a rewrite start once
+    // every decoder has its first block and its input buffer is as full as the fetch can make it.
+    // No decoder then runs dry before its next response arrives.
     wire start_allowed = ~(at_start_q & current_sync_q) | ((&px_valid) & buffers_filled);
     wire take          = current_valid_q & path_ready & start_allowed;
     wire transfer      = take & px_valid[source_q];
@@ -109,13 +111,13 @@ module pixel_output #(
     endgenerate
 
     register_fifo #(
-        .WIDTH      (23),
+        .WIDTH      (24),
         .INDEX_BITS (2)
     ) u_job_fifo (
         .clk       (clk),
         .rst_n     (rst_n),
         .push      (job_valid & ~queue_full),
-        .push_data ({job_reencode, job_decoder, job_width_blocks, job_block_rows, job_first_row, job_last_row}),
+        .push_data ({job_resync, job_reencode, job_decoder, job_width_blocks, job_block_rows, job_first_row, job_last_row}),
         .pop       (load),
         .head      (queue_head),
         .empty     (queue_empty),
@@ -143,7 +145,7 @@ module pixel_output #(
                 current_reencode_q  <= head_reencode;
                 current_first_row_q <= head_first_row & ~head_reencode;
                 current_last_row_q  <= head_last_row & ~head_reencode;
-                current_sync_q      <= ~head_reencode & (head_first_row | previous_was_reencode);
+                current_sync_q      <= ~head_reencode & (head_first_row | previous_was_reencode | head_resync);
                 last_column_q       <= head_width_blocks - 7'd1;
                 last_block_row_q    <= head_block_rows - 11'd1;
             end else if (job_done) begin

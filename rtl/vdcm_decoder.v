@@ -182,6 +182,7 @@ module vdcm_decoder #(
     wire [6:0]                 output_job_width_blocks;
     wire [10:0]                output_job_block_rows;
     wire                       output_job_first_row;
+    wire                       output_job_resync;
     wire                       output_job_last_row;
     wire [NUM_DECODERS-1:0]    decoder_idle;
 
@@ -220,6 +221,7 @@ module vdcm_decoder #(
         .output_job_block_rows   (output_job_block_rows),
         .output_job_first_row    (output_job_first_row),
         .output_job_last_row     (output_job_last_row),
+        .output_job_resync       (output_job_resync),
         .pass_out_valid          (pt_out_valid),
         .pass_out_addr           (pt_out_addr),
         .frame_done              (frame_done),
@@ -320,6 +322,7 @@ module vdcm_decoder #(
         .job_width_blocks (output_job_width_blocks),
         .job_block_rows   (output_job_block_rows),
         .job_first_row    (output_job_first_row),
+        .job_resync       (output_job_resync),
         .job_last_row     (output_job_last_row),
         .px_valid         (px_valid),
         .px_ready         (px_ready),
