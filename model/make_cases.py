@@ -234,6 +234,24 @@ def make(folder, name, geometry, image, target=SCREEN_TARGET, corruption=None, e
     return per_decoder, qps, stuffed_blocks, memory, slices
 
 
+def make_pair(folder, name, geometry, image, second_image):
+    """A case and its second version (NAME_v2): the same geometry, base and bits per pixel, other
+    pixels. The bench rewrites slices from one to the other through the pass-through."""
+    make(folder, name, geometry, image)
+    make(folder, name + '_v2', geometry, second_image)
+    first = vm.load_case(os.path.join(folder, name))[3]
+    second = vm.load_case(os.path.join(folder, name + '_v2'))[3]
+    block_row_beats = geometry.panel_width // 2
+    for row in range(geometry.slice_rows):
+        for col in range(vm.NUM_DECODERS):
+            # The first block of each slice must differ, so that the bench tells the versions
+            # apart from a slice's first beats on.
+            beat = row * geometry.height // 2 * block_row_beats + 4 * col
+            if first[beat:beat + 4] == second[beat:beat + 4]:
+                raise SystemExit('%s: slice (%d, %d) starts with the same pixels in both versions' % (
+                    name, row, col))
+
+
 # CASES
 
 MODES_LAYOUT = 'ntugntugntugntug,gttngttngttngttn,tungtungtungtung,fgtnfgtnfgtnfgtn'
@@ -273,6 +291,24 @@ def main():
         # Six slice rows of 32 blocks, so that a re-encoder job can run between two slice rows
         # inside a frame rather than at its end
         make(args.out, 'rows', vm.Geometry(256, 48, 8, 96), screen_image(256, 48, 26))
+
+    # Re-encoder rewrites. At slice height 2 a whole slice (34 beats) fits in the input buffer, and
+    # at slice height 16 a slice (80 beats) does not.
+    if wanted('rows_h2') or wanted('rows_h2_v2'):
+        make_pair(args.out, 'rows_h2', vm.Geometry(1440, 8, 2, 96, 0x23),
+                  screen_image(1440, 8, 28), screen_image(1440, 8, 29))
+    rows_h16 = vm.Geometry(256, 64, 16, 160, 0x180)
+    if wanted('rows_h16') or wanted('rows_h16_v2'):
+        make_pair(args.out, 'rows_h16', rows_h16, screen_image(256, 64, 30), screen_image(256, 64, 31))
+
+    # A second image above rows_h16 and bpp12 in memory, which scanout moves to when the
+    # registers change
+    if wanted('rows_moved'):
+        moved = vm.Geometry(128, 32, 8, 192, 0x500)
+        if moved.frame_base < rows_h16.frame_base + 4 * rows_h16.slice_rows * rows_h16.stride:
+            raise SystemExit('rows_moved: the image overlaps rows_h16')
+        make(args.out, 'rows_moved', moved, screen_image(128, 32, 32))
+
     if wanted('workload'):
         make(args.out, 'workload', vm.Geometry(512, 32, 16, 96), screen_image(512, 32, 24))
     if wanted('flat'):
