@@ -4,14 +4,22 @@ module vdcm_decoder_tb;
 
     // LIMITS AND CONSTANTS
     localparam int MEMORY_WORDS        = 1 << 18;    // 128-bit words of the frame-memory image
+    localparam int SECOND_WORDS        = 1 << 16;    // and of a case's second image
+    localparam int SECOND_BEATS        = 1 << 16;
+    localparam int VERSIONED_SLICES    = 256;
     localparam int MAX_FRAME_BEATS     = 1 << 18;
     localparam int PIPELINE_CYCLES     = 96;         // P of the re-encoder bounds
+    localparam int START_ROUND_TRIPS   = 8;          // L = 8 * (R + 24) + P, a start from empty input buffers
+    localparam int START_TRIP_CYCLES   = 24;
+    localparam int FRAME_GAP_EXTRA     = 16;         // frames that follow one another are at most L + 16 apart
     localparam int RESET_SETTLE        = 7;          // rst_n samples after which the decode domain is surely in or out of reset
+    localparam int RESET_EXIT          = 5;          // the domain leaves reset at most this many cycles after rst_n rises
     localparam int SHORTEST_RESET      = 8;
     localparam int LONGEST_RANDOM_RESET = 20;
     localparam int RUNNING_RESETS      = 6;          // random rst_n pulses with scanout running, then
     localparam int STOPPED_RESETS      = 4;          // with it stopped
     localparam int SWEEP_CYCLES        = 40;         // shortest pulses 0 to this many cycles after a commit
+    localparam int MOVED_RESET         = 48;         // rst_n pulse that holds a run of register writes
     localparam int WRITE_CROSSING_HCLK = 24;
     localparam int STATUS_CROSSING_HCLK = 4;
     localparam int CLEAR_CROSSING_HCLK = 32;
@@ -19,6 +27,7 @@ module vdcm_decoder_tb;
     localparam real HCLK_OFFSET_NS     = 0.37;
     localparam int MAX_PRINTED_ERRORS  = 40;
     localparam int ROW_JOBS            = 3;          // re-encoder jobs inside frames of the rows case
+    localparam int BURST_LATENCY       = 1;          // fixed frame-memory latency of the back-to-back burst step
 
     localparam logic [11:0] CONTROL        = 12'h000;
     localparam logic [11:0] STATUS         = 12'h004;
@@ -161,6 +170,8 @@ module vdcm_decoder_tb;
     bit run_finished = 1'b0;
     bit verbose = 1'b0;
     longint cycle = 0;                // clk edges since time zero
+    int max_printed_errors = MAX_PRINTED_ERRORS;
+    bit ready_error_shown = 1'b0;
 
     task automatic finish_run();
         run_finished = 1'b1;
@@ -175,9 +186,9 @@ module vdcm_decoder_tb;
 
     function automatic void report_error(input string message);
         error_count++;
-        if (error_count <= MAX_PRINTED_ERRORS)
+        if (error_count <= max_printed_errors)
             $display("ERROR %0.3f ns: %s", $realtime, message);
-        else if (error_count == MAX_PRINTED_ERRORS + 1)
+        else if (error_count == max_printed_errors + 1)
             $display("ERROR %0.3f ns: further errors are counted, not printed", $realtime);
     endfunction
 
@@ -199,10 +210,11 @@ module vdcm_decoder_tb;
     localparam int STREAM_REENCODER    = 3;
     localparam int STREAM_FABRIC       = 4;
     localparam int STREAM_TEST         = 5;
-    logic [31:0] random_state [0:5];
+    localparam int STREAM_REWRITE      = 6;
+    logic [31:0] random_state [0:6];
 
     function automatic void seed_streams(input int unsigned value);
-        for (int stream = 0; stream < 6; stream++) begin
+        for (int stream = 0; stream < 7; stream++) begin
             random_state[stream] = (value + 1) * 32'h9E37_79B9 ^ (stream + 1) * 32'h85EB_CA6B;
             if (random_state[stream] == 0)
                 random_state[stream] = 32'h1;
@@ -260,6 +272,22 @@ module vdcm_decoder_tb;
     longint frame_first_word = 0;
     longint frame_end_word = 0;
     int fetch_continuation [longint];   // open continuation addresses of slices being read
+
+    // A second image: the other version of every slice, which rewrites swap in, or an image
+    // elsewhere in memory that a configuration change moves scanout to
+    logic [127:0] second_memory [0:SECOND_WORDS-1];
+    logic [95:0]  second_expected [0:SECOND_BEATS-1];
+    logic [31:0]  second_config [0:7];
+    bit swap_rewrites = 1'b0;
+    bit memory_version [0:VERSIONED_SLICES-1];        // version of each slice in frame memory
+    bit shown_version [0:VERSIONED_SLICES-1];         // version its next scanout decode must show
+    bit shown_pending [0:VERSIONED_SLICES-1];         // shown_version changes at the next frame start
+    bit shown_pending_version [0:VERSIONED_SLICES-1];
+    bit layout_switch_armed = 1'b0;     // the next frame shows the second image, with its geometry
+    bit other_layout = 1'b0;            // reads of the previous frame's layout are still expected
+    longint other_first_word = 0;
+    longint other_end_word = 0;
+    int other_stride = 0;
 
     function automatic void derive_geometry();
         int blocks;
@@ -341,10 +369,121 @@ module vdcm_decoder_tb;
         end
 
         fetch_continuation.delete();
+        for (int i = 0; i < VERSIONED_SLICES; i++) begin
+            memory_version[i] = 1'b0;
+            shown_version[i] = 1'b0;
+            shown_pending[i] = 1'b0;
+        end
+        swap_rewrites = 1'b0;
+        layout_switch_armed = 1'b0;
+        other_layout = 1'b0;
         note($sformatf("case %s: %0d x %0d, slice height %0d, %0d/16 bpp, base %0d, error mask %0h, %0d beats, S %0d",
                        name, panel_width, panel_height, slice_height, bits_per_pixel, frame_base,
                        expected_error_mask, frame_beats, slice_stride));
     endtask
+
+    task automatic load_second_case(input string name);
+        string config_path = {case_dir, "/", name, ".cfg"};
+        string memory_path = {case_dir, "/", name, ".mem"};
+        string expected_path = {case_dir, "/", name, ".exp"};
+        logic [127:0] marker = {4{32'hD0D0_CAFE}};
+        int words;
+        int beats;
+
+        if (!file_exists(config_path) || !file_exists(memory_path) || !file_exists(expected_path)) begin
+            report_error($sformatf("case %s: missing %s, %s or %s", name, config_path, memory_path, expected_path));
+            finish_run();
+        end
+        for (int i = 0; i < 8; i++)
+            second_config[i] = 32'hFFFF_FFFF;
+        $readmemh(config_path, second_config);
+        words = second_config[7];
+        beats = second_config[6];
+        if (second_config[7] == 32'hFFFF_FFFF || words <= 0 || words > SECOND_WORDS || beats <= 0 || beats > SECOND_BEATS) begin
+            report_error($sformatf("case %s: configuration unreadable or too large for a second image (beats %0d, words %0d)",
+                                   name, beats, words));
+            finish_run();
+        end
+        second_memory[words - 1] = marker;
+        second_expected[beats - 1] = marker[95:0];
+        $readmemh(memory_path, second_memory, 0, words - 1);
+        $readmemh(expected_path, second_expected, 0, beats - 1);
+        if (second_memory[words - 1] === marker || second_expected[beats - 1] === marker[95:0]) begin
+            report_error($sformatf("case %s: %s or %s is shorter than its configuration says", name, memory_path, expected_path));
+            finish_run();
+        end
+        note($sformatf("second image %s: %0d x %0d, slice height %0d, %0d/16 bpp, base %0d, %0d beats",
+                       name, second_config[0], second_config[1], second_config[2], second_config[3],
+                       second_config[4], beats));
+    endtask
+
+    // Rewrites then swap each slice between the case and its second version
+    task automatic use_second_versions(input string name);
+        load_second_case(name);
+        for (int i = 0; i < 5; i++)
+            if (second_config[i] != case_config[i]) begin
+                report_error($sformatf("case %s: geometry word %0d is %0d, the first version has %0d",
+                                       name, i, second_config[i], case_config[i]));
+                finish_run();
+            end
+        if (4 * slice_rows > VERSIONED_SLICES || second_config[7] != case_words) begin
+            report_error($sformatf("case %s: %0d slices or %0d words do not suit a second version",
+                                   name, 4 * slice_rows, second_config[7]));
+            finish_run();
+        end
+        swap_rewrites = 1'b1;
+    endtask
+
+    // The second image's slices are copied beside the first's, whose words they must not touch
+    task automatic place_second_image(input string name);
+        longint first_word;
+        longint end_word;
+        int stride;
+        load_second_case(name);
+        stride = (((second_config[0] / 4) / 8) * (second_config[2] / 2) * second_config[3] + 255) / 256;
+        first_word = 2 * longint'(second_config[4]);
+        end_word = first_word + 8 * longint'(stride) * (second_config[1] / second_config[2]);
+        if (first_word < frame_end_word && end_word > frame_first_word) begin
+            report_error($sformatf("case %s: words %0d to %0d overlap the frame's %0d to %0d",
+                                   name, first_word, end_word - 1, frame_first_word, frame_end_word - 1));
+            finish_run();
+        end
+        for (longint word = first_word; word < end_word; word++)
+            frame_memory[word] = second_memory[word];
+        if (end_word > case_words)
+            case_words = int'(end_word);
+    endtask
+
+    // Scanout moves to the second image at the end of the frame in flight
+    function automatic void switch_layout();
+        other_layout = 1'b1;
+        other_first_word = frame_first_word;
+        other_end_word = frame_end_word;
+        other_stride = slice_stride;
+        panel_width = second_config[0];
+        panel_height = second_config[1];
+        slice_height = second_config[2];
+        bits_per_pixel = second_config[3];
+        frame_base = second_config[4];
+        derive_geometry();
+        for (int i = 0; i < frame_beats; i++)
+            expected_beats[i] = second_expected[i];
+        layout_switch_armed = 1'b0;
+        trace($sformatf("scanout moves to the second image, base %0d, %0d beats a frame", frame_base, frame_beats));
+    endfunction
+
+    function automatic int beat_slice(input int beat);
+        return (beat / slice_row_beats) * 4 + (beat / 4) % 4;
+    endfunction
+
+    function automatic logic [95:0] version_beat(input bit version, input int beat);
+        return version ? second_expected[beat] : expected_beats[beat];
+    endfunction
+
+    function automatic logic [95:0] scanout_expected(input int beat);
+        int slice = beat_slice(beat);
+        return version_beat(slice < VERSIONED_SLICES && shown_version[slice], beat);
+    endfunction
 
     // DECODE-DOMAIN RESET TRACKING
     int low_samples = 0;
@@ -371,6 +510,8 @@ module vdcm_decoder_tb;
         logic [31:0] slice;
         logic [63:0] accept_cycle;
         logic [63:0] due_cycle;
+        logic [3:0]  present;         // beat lies in the case's image
+        logic [511:0] data;           // taken at acceptance, which orders it after every earlier write
     } fetch_request_t;
 
     fetch_request_t fetch_queue [$];
@@ -419,13 +560,19 @@ module vdcm_decoder_tb;
     int least_holdoff_margin = 1 << 30;
     int holdoff_checks = 0;
     int gap_jobs = 0;                 // jobs whose first beat fell in a slice-row gap of a frame
+    longint enable_cycle = -1;        // CONTROL.enable last written to 1
+    bit frame_gap_open = 1'b0;        // a gap between frames that follow one another is measured
+    bit frame_gap_clean = 1'b0;       // no job, rewrite or decode reset in it
+    int frame_gap_round_trip = 0;
+    int frame_gap_checks = 0;
+    int least_frame_gap_margin = 1 << 30;
 
     // RE-ENCODER STATE
     typedef struct packed {
         logic [11:0] row;
         logic [2:0]  column;
         logic        at_frame_end;
-        logic        immediate;       // scanout is stopped, so the request must be taken at once
+        logic        immediate;       // nothing is outstanding, so the request must be taken at once
     } reencoder_request_t;
 
     reencoder_request_t request_queue [$];
@@ -446,6 +593,57 @@ module vdcm_decoder_tb;
     int re_px_ready_percent = 100;
     int re_px_ready_low_remaining = 0;
     int least_wait_margin = 1 << 30;
+    bit job_version = 1'b0;           // version of the job's slice in frame memory
+
+    // REWRITE STATE
+    // A job's slice is pending from the job's acceptance until the last word of its rewrite
+    // has left on pt_out_. The re-encoder model writes the oldest entry back once its job's
+    // last beat is taken.
+    typedef struct packed {
+        logic [31:0] image_slice;     // slice of the case's image, or -1
+        logic [11:0] row;
+        logic [2:0]  column;
+        logic [23:0] first_address;   // 256-bit words
+        logic [23:0] words;
+        logic        swap;            // written from the other version
+        logic        new_version;
+        logic        started;         // the job's first beat was offered
+        logic        job_done;        // and its last beat taken
+        logic [63:0] accept_cycle;
+        logic [63:0] done_cycle;
+        logic [63:0] write_cycle;     // first cycle the writer may drive
+        logic [23:0] written;
+        logic [63:0] in_cycle;        // last word on pt_in_
+    } rewrite_t;
+
+    rewrite_t rewrites [$];
+    int rewrite_delay_min = 0;
+    int rewrite_delay_max = 40;
+    int rewrite_gap_percent = 30;
+    longint rewrite_end_cycle = -10;  // last word of the latest rewrite on pt_out_
+    longint config_deadline = 0;      // re_req_ready may stay low until here after a decode reset
+    longint rewrites_done = 0;
+    int longest_rewrite_wait = 0;     // from a job's last beat to its last word on pt_out_
+    int rewrite_gap_checks = 0;       // gaps before a held row
+    int start_latency_needed = 0;     // of which only the L term after the rewrite allowed
+    int early_rewrite_gaps = 0;       // gaps that opened within L after a rewrite had passed
+    int held_gaps_without_job = 0;    // idle gaps before a held row with no job in them
+    int boundary_frame_starts = 0;    // frames started during the rewrite of a job taken between frames
+    int next_row_rewrites = 0;        // jobs that ran in the gap just before their own slice's row
+
+    // The first slice row after a job's start that holds its slice may wait for the rewrite
+    // and then start from empty input buffers, up to L after the last word was on pt_in_
+    typedef struct packed {
+        logic [63:0] frame;
+        logic [31:0] row;
+        logic [11:0] job_row;
+        logic [2:0]  job_column;
+        logic        passed;
+        logic [63:0] in_cycle;
+        logic [31:0] round_trip;      // largest since the last word was on pt_in_
+    } held_row_t;
+
+    held_row_t held_rows [$];
 
     // PROTOCOL HISTORY
     logic          previous_fm_req_valid = 1'b0;
@@ -485,6 +683,8 @@ module vdcm_decoder_tb;
         if (rst_n === 1'b1) begin
             high_samples++;
             low_samples = 0;
+            if (high_samples == 1)
+                config_deadline = cycle + RESET_EXIT + hclk_in_clk(WRITE_CROSSING_HCLK);
         end else begin
             low_samples++;
             high_samples = 0;
@@ -519,6 +719,9 @@ module vdcm_decoder_tb;
                                        pt_out_valid, pt_out_addr, pt_out_data,
                                        pt_history_valid[1], pt_history_addr[1], pt_history_data[1]));
         end
+        if (pt_in_valid && rewrites.size() > 0 && rewrites[0].job_done && rewrites[0].written == rewrites[0].words
+                && pt_in_addr == rewrite_last_address(rewrites[0]))
+            rewrites[0].in_cycle = 64'(cycle);
         pt_history_valid[1] = pt_history_valid[0];
         pt_history_addr[1] = pt_history_addr[0];
         pt_history_data[1] = pt_history_data[0];
@@ -533,6 +736,9 @@ module vdcm_decoder_tb;
         longint slice;
         longint slice_start;
         longint slice_words = 2 * longint'(slice_stride);
+        longint first_word = frame_first_word;
+        longint end_word = frame_end_word;
+        longint word;
 
         fetch_requests++;
         if (beats < 1 || beats > 4)
@@ -540,13 +746,19 @@ module vdcm_decoder_tb;
         if (beats < 1)
             beats = 1;
 
+        if (other_layout && address >= other_first_word && address < other_end_word) begin
+            first_word = other_first_word;
+            end_word = other_end_word;
+            slice_words = 2 * longint'(other_stride);
+        end
+
         slice = -1;
-        if (address < frame_first_word || address + beats > frame_end_word || slice_words == 0) begin
+        if (address < first_word || address + beats > end_word || slice_words == 0) begin
             report_error($sformatf("fm_req_addr %0d (%0d beats) outside the frame, words %0d to %0d",
-                                   address, beats, frame_first_word, frame_end_word - 1));
+                                   address, beats, first_word, end_word - 1));
         end else begin
-            slice = (address - frame_first_word) / slice_words;
-            slice_start = frame_first_word + slice * slice_words;
+            slice = (address - first_word) / slice_words;
+            slice_start = first_word + slice * slice_words;
             if (address + beats > slice_start + slice_words)
                 report_error($sformatf("fm request %0d+%0d crosses the end of slice %0d (words %0d to %0d)",
                                        address, beats, slice, slice_start, slice_start + slice_words - 1));
@@ -571,13 +783,81 @@ module vdcm_decoder_tb;
             report_error($sformatf("fm request %0d+%0d outside the case's memory image, words %0d to %0d",
                                    address, beats, image_offset_words, case_words + image_offset_words - 1));
 
+        // No read may touch a slice from its job's last beat until its last word is on pt_out_,
+        // that cycle included, since the controller orders a write only before later reads
+        foreach (rewrites[i]) begin
+            if (rewrites[i].job_done && reads_slice(address, beats, rewrites[i]))
+                report_error($sformatf("fm request %0d+%0d reads slice (%0d, %0d) %0d cycles after its job's last beat, before its rewrite has passed (%0d of %0d words written)",
+                                       address, beats, rewrites[i].row, rewrites[i].column,
+                                       cycle - longint'(rewrites[i].done_cycle), rewrites[i].written, rewrites[i].words));
+        end
+
         trace($sformatf("fm request %0d+%0d, slice %0d", address, beats, slice));
         request.address = 32'(address);
         request.beats = 32'(beats);
         request.slice = 32'(slice);
         request.accept_cycle = 64'(cycle);
         request.due_cycle = 64'(cycle + random_range(STREAM_MEMORY, memory_latency_min, memory_latency_max));
+        request.present = '0;
+        request.data = '0;
+        for (int beat = 0; beat < beats && beat < 4; beat++) begin
+            word = address + beat - image_offset_words;
+            if (word >= 0 && word < case_words) begin
+                request.present[beat] = 1'b1;
+                request.data[128 * beat +: 128] = frame_memory[word];
+            end
+        end
         fetch_queue.push_back(request);
+    endtask
+
+    function automatic logic [23:0] rewrite_last_address(input rewrite_t entry);
+        return entry.first_address + entry.words - 24'd1;
+    endfunction
+
+    // Word addresses wrap modulo 2^25
+    function automatic bit reads_slice(input longint address, input int beats, input rewrite_t entry);
+        logic [24:0] first = {entry.first_address, 1'b0};
+        logic [24:0] offset;
+        for (int beat = 0; beat < beats; beat++) begin
+            offset = 25'(address + beat) - first;
+            if (offset < {entry.words, 1'b0})
+                return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
+    // The controller's write port: a write seen on pt_out_ reaches memory after the reads
+    // accepted in the same cycle
+    task automatic apply_pass_through_write();
+        longint index;
+        rewrite_t entry;
+        if (cycle <= 2 || pt_out_valid !== 1'b1)
+            return;
+        index = 2 * longint'(pt_out_addr) - image_offset_words;
+        if (index >= 0 && index + 1 < MEMORY_WORDS) begin
+            frame_memory[index] = pt_out_data[127:0];
+            frame_memory[index + 1] = pt_out_data[255:128];
+        end
+        if (rewrites.size() == 0 || !rewrites[0].job_done || rewrites[0].written != rewrites[0].words
+                || pt_out_addr !== rewrite_last_address(rewrites[0]))
+            return;
+
+        entry = rewrites.pop_front();
+        rewrite_end_cycle = cycle;
+        rewrites_done++;
+        if (cycle - longint'(entry.done_cycle) > longest_rewrite_wait)
+            longest_rewrite_wait = int'(cycle - longint'(entry.done_cycle));
+        if (entry.swap)
+            memory_version[int'(entry.image_slice)] = entry.new_version;
+        foreach (held_rows[i])
+            if (!held_rows[i].passed) begin
+                held_rows[i].passed = 1'b1;
+                held_rows[i].in_cycle = entry.in_cycle;
+                held_rows[i].round_trip = 0;
+            end
+        trace($sformatf("rewrite of slice (%0d, %0d) passed, %0d cycles after its job's last beat%s",
+                        entry.row, entry.column, cycle - longint'(entry.done_cycle),
+                        entry.swap ? $sformatf(", version %0d", entry.new_version) : ""));
     endtask
 
     task automatic serve_frame_memory();
@@ -599,6 +879,11 @@ module vdcm_decoder_tb;
                         job_round_trip = round_trip;
                     if (so_gap_open && round_trip > gap_round_trip)
                         gap_round_trip = round_trip;
+                    if (frame_gap_open && round_trip > frame_gap_round_trip)
+                        frame_gap_round_trip = round_trip;
+                    foreach (held_rows[i])
+                        if (held_rows[i].passed && round_trip > int'(held_rows[i].round_trip))
+                            held_rows[i].round_trip = 32'(round_trip);
                     if (last_response_end_cycle == cycle - 1 && head.beats == 4 && last_response_beats == 4
                             && int'(head.slice) == last_response_slice)
                         back_to_back_bursts++;
@@ -621,6 +906,7 @@ module vdcm_decoder_tb;
         // Requests
         if (fm_req_valid === 1'b1 && fm_req_ready && rst_n)
             accept_fetch_request(longint'(fm_req_addr), int'(fm_req_beats));
+        apply_pass_through_write();
 
         // The controller's read channel is reset with rst_n
         if (!rst_n) begin
@@ -641,9 +927,9 @@ module vdcm_decoder_tb;
             fm_rsp_valid <= 1'b0;
         end else if (fetch_queue.size() > 0 && longint'(fetch_queue[0].due_cycle) <= cycle + 1
                      && !random_percent(STREAM_MEMORY, fetch_beat == 0 ? memory_gap_percent : memory_inner_gap_percent)) begin
-            longint word = longint'(fetch_queue[0].address) + fetch_beat - image_offset_words;
             fm_rsp_valid <= 1'b1;
-            fm_rsp_data <= word >= 0 && word < case_words ? frame_memory[word] : {4{random_word(STREAM_MEMORY)}};
+            fm_rsp_data <= fetch_queue[0].present[fetch_beat] ? fetch_queue[0].data[128 * fetch_beat +: 128]
+                                                              : {4{random_word(STREAM_MEMORY)}};
             fm_rsp_last <= fetch_beat == int'(fetch_queue[0].beats) - 1;
         end else begin
             fm_rsp_valid <= 1'b0;
@@ -662,33 +948,60 @@ module vdcm_decoder_tb;
 
     // RE-ENCODER REQUESTS
     task automatic serve_reencoder_requests();
+        longint due;
         if (!rst_n) begin
             if (job_outstanding)
                 note($sformatf("re-encoder job for slice (%0d, %0d) dropped by the decode reset after %0d beats",
                                job_row, job_column, job_beat));
+            else if (rewrites.size() > 0)
+                note($sformatf("rewrite of slice (%0d, %0d) dropped by the decode reset after %0d of %0d words",
+                               rewrites[0].row, rewrites[0].column, rewrites[0].written, rewrites[0].words));
             job_outstanding = 1'b0;
             job_before_next_frame = 1'b0;
             request_offered = 1'b0;
+            rewrites.delete();
             return;
         end
 
-        // re_req_ready is high exactly while no job is waiting or running
-        if (decode_running_sure && re_req_ready !== !job_outstanding) begin
-            if (job_outstanding)
-                report_error($sformatf("re_req_ready %b %0d cycles after the job for slice (%0d, %0d) was accepted",
-                                       re_req_ready, cycle - job_accept_cycle, job_row, job_column));
-            else
-                report_error($sformatf("re_req_ready %b with no job outstanding, %0d cycles after the last job's final beat was taken",
-                                       re_req_ready, cycle - job_end_cycle));
+        // re_req_ready is high exactly while no job is waiting or running and no rewrite is
+        // pending. After a decode reset it may stay low until the registers have arrived. The
+        // block sees a rewrite's last word only on its own registered pt_out_, so ready may
+        // take either value in that cycle and the next. A wrong spell is reported once.
+        if (decode_running_sure) begin
+            if (job_outstanding && re_req_ready !== 1'b0) begin
+                if (!ready_error_shown)
+                    report_error($sformatf("re_req_ready %b %0d cycles after the job for slice (%0d, %0d) was accepted",
+                                           re_req_ready, cycle - job_accept_cycle, job_row, job_column));
+                ready_error_shown = 1'b1;
+            end else if (!job_outstanding && rewrites.size() > 0 && re_req_ready !== 1'b0) begin
+                if (!ready_error_shown)
+                    report_error($sformatf("re_req_ready %b while the rewrite of slice (%0d, %0d) is pending (%0d of %0d words written, %0d cycles after its job's last beat)",
+                                           re_req_ready, rewrites[0].row, rewrites[0].column, rewrites[0].written,
+                                           rewrites[0].words, cycle - longint'(rewrites[0].done_cycle)));
+                ready_error_shown = 1'b1;
+            end else if (!job_outstanding && rewrites.size() == 0 && cycle > rewrite_end_cycle + 1 && cycle > config_deadline
+                         && re_req_ready !== 1'b1) begin
+                if (!ready_error_shown)
+                    report_error($sformatf("re_req_ready %b with no job outstanding, %0d cycles after the last job's final beat was taken and %0d after the last rewrite passed",
+                                           re_req_ready, cycle - job_end_cycle, cycle - rewrite_end_cycle));
+                ready_error_shown = 1'b1;
+            end else begin
+                ready_error_shown = 1'b0;
+            end
         end
 
         if (re_req_valid && re_req_ready === 1'b1) begin
             if (!request_offered) begin
                 report_error("bench: re-encoder request accepted that was not offered");
             end else begin
-                if (offered_request.immediate && cycle != offer_cycle + 1)
-                    report_error($sformatf("re-encoder request with scanout stopped taken %0d cycles after it was offered, must be taken at once",
-                                           cycle - offer_cycle));
+                due = offer_cycle + 1;
+                if (rewrite_end_cycle + 2 > due)
+                    due = rewrite_end_cycle + 2;
+                if (config_deadline + 1 > due)
+                    due = config_deadline + 1;
+                if (offered_request.immediate && cycle > due)
+                    report_error($sformatf("re-encoder request taken %0d cycles after it was offered and %0d after re_req_ready was due, must be taken at once",
+                                           cycle - offer_cycle, cycle - due + 1));
                 if (offered_request.at_frame_end) begin
                     if (cycle != frame_end_offer_cycle + 1 || !(so_valid && so_ready && so_in_frame && so_index == frame_beats - 1))
                         report_error("bench: the frame-end re-encoder request did not meet the frame's last beat");
@@ -697,8 +1010,9 @@ module vdcm_decoder_tb;
                 job_outstanding = 1'b1;
                 job_row = int'(offered_request.row);
                 job_column = int'(offered_request.column) & 3;
+                add_rewrite();
                 trace($sformatf("job (%0d, %0d) accepted, scanout %s beat %0d", job_row, job_column,
-                                so_in_frame ? "at" : "between frames,", so_index));
+                                so_in_frame ? string'("at") : string'("between frames,"), so_index));
                 job_beat = 0;
                 job_accept_cycle = cycle;
                 job_first_offered = 1'b0;
@@ -709,30 +1023,171 @@ module vdcm_decoder_tb;
         end
     endtask
 
+    // The re-encoder writes the slice back with the configuration that the job used, which
+    // the bench's geometry holds at the job's acceptance
+    task automatic add_rewrite();
+        rewrite_t entry;
+        int image_slice = 4 * job_row + job_column + job_slice_offset;
+        bit in_image = image_slice >= 0 && image_slice < 4 * slice_rows && image_slice < VERSIONED_SLICES;
+        entry = '0;
+        entry.image_slice = in_image ? 32'(image_slice) : '1;
+        entry.row = 12'(job_row);
+        entry.column = 3'(job_column);
+        entry.first_address = 24'(frame_base + (4 * job_row + job_column) * slice_stride);
+        entry.words = 24'(slice_stride);
+        entry.swap = swap_rewrites && in_image;
+        entry.new_version = in_image && !memory_version[image_slice];
+        entry.accept_cycle = 64'(cycle);
+        job_version = in_image && memory_version[image_slice];
+        if (rewrites.size() > 0)
+            report_error($sformatf("re-encoder request for slice (%0d, %0d) accepted while the rewrite of slice (%0d, %0d) is pending",
+                                   job_row, job_column, rewrites[0].row, rewrites[0].column));
+        rewrites.push_back(entry);
+    endtask
+
+    // A job taken after the previous frame's end, with enable set, may belong to the next
+    // frame, which was then committed before the job
+    function automatic bit boundary_job(input rewrite_t entry);
+        return longint'(entry.accept_cycle) > last_boundary_cycle && scanout_stop_cycle < 0
+               && enable_cycle >= 0 && longint'(entry.accept_cycle) > enable_cycle;
+    endfunction
+
+    // A slice scanned out after its job's start must show the new version, one scanned out
+    // before it the old. The job's first beat falls after the slice rows that the decoders
+    // had taken before the job started.
+    task automatic mark_job_started();
+        int slice;
+        held_row_t held;
+        for (int i = 0; i < rewrites.size(); i++) begin
+            if (!rewrites[i].started && !rewrites[i].job_done) begin
+                rewrites[i].started = 1'b1;
+                slice = int'(rewrites[i].image_slice);
+                if (so_in_frame && slice >= 0 && slice / 4 == so_index / slice_row_beats)
+                    next_row_rewrites++;
+                if (slice >= 0 && (so_in_frame || boundary_job(rewrites[i]))) begin
+                    held = '0;
+                    held.frame = 64'(frames_done + (so_in_frame && slice / 4 < so_index / slice_row_beats ? 1 : 0));
+                    held.row = 32'(slice / 4);
+                    held.job_row = rewrites[i].row;
+                    held.job_column = rewrites[i].column;
+                    held_rows.push_back(held);
+                end
+                if (rewrites[i].swap) begin
+                    if (so_in_frame && slice / 4 < so_index / slice_row_beats) begin
+                        shown_pending[slice] = 1'b1;
+                        shown_pending_version[slice] = rewrites[i].new_version;
+                    end else begin
+                        shown_version[slice] = rewrites[i].new_version;
+                    end
+                end
+            end
+        end
+    endtask
+
+    task automatic mark_job_done();
+        for (int i = 0; i < rewrites.size(); i++) begin
+            if (!rewrites[i].job_done) begin
+                rewrites[i].job_done = 1'b1;
+                rewrites[i].done_cycle = 64'(cycle);
+                rewrites[i].write_cycle = 64'(cycle + random_range(STREAM_REWRITE, rewrite_delay_min, rewrite_delay_max));
+                break;
+            end
+        end
+    endtask
+
     // SCANOUT SINK
+    function automatic longint start_latency(input int round_trip);
+        return START_ROUND_TRIPS * (longint'(round_trip) + START_TRIP_CYCLES) + PIPELINE_CYCLES;
+    endfunction
+
+    // The gap before the first row after a job's start that holds its slice is bounded like a
+    // gap with a job in it, even where the job ran earlier, or by L after the slice's last word
+    // on pt_in_ if that is later. A gap elsewhere with no job in it must be empty.
     task automatic close_slice_row_gap();
         longint gap = cycle - so_gap_start;
-        longint bound;
+        longint bound = -1;
+        longint rewrite_bound = -1;
+        longint limit;
+        int row = so_index / slice_row_beats;
+        bit held = 1'b0;
+        longint latest_in = -1;
+        int round_trip = gap_round_trip;
+        string rewrite_term = "";
+        string job_note = "";
+
+        // The latest rewrite of a slice in the row sets the bound
         so_gap_open = 1'b0;
-        if (so_gap_job) begin
-            bound = longint'(slice_width) * slice_height + 2 * gap_round_trip + 2 * PIPELINE_CYCLES + so_gap_px_ready_low;
+        for (int i = held_rows.size() - 1; i >= 0; i--) begin
+            if (longint'(held_rows[i].frame) == frames_done && int'(held_rows[i].row) == row) begin
+                held = 1'b1;
+                if (!held_rows[i].passed) begin
+                    report_error($sformatf("slice row %0d started at beat %0d while the rewrite of slice (%0d, %0d) in it is pending",
+                                           row, so_index, held_rows[i].job_row, held_rows[i].job_column));
+                end else begin
+                    if (int'(held_rows[i].round_trip) > round_trip)
+                        round_trip = int'(held_rows[i].round_trip);
+                    if (longint'(held_rows[i].in_cycle) + start_latency(round_trip) - so_gap_start > rewrite_bound)
+                        rewrite_bound = longint'(held_rows[i].in_cycle) + start_latency(round_trip) - so_gap_start;
+                    if (longint'(held_rows[i].in_cycle) > latest_in)
+                        latest_in = longint'(held_rows[i].in_cycle);
+                end
+                held_rows.delete(i);
+            end
+        end
+        if (held)
+            rewrite_gap_checks++;
+        if (so_gap_job || held)
+            bound = longint'(slice_width) * slice_height + 2 * round_trip + 2 * PIPELINE_CYCLES + so_gap_px_ready_low;
+
+        if (bound >= 0) begin
             holdoff_checks++;
-            if (gap > bound)
-                report_error($sformatf("re-encoder hold-off %0d cycles at beat %0d exceeds W*H + 2R + 2P + %0d (re_px_ready low) = %0d (R %0d)",
-                                       gap, so_index, so_gap_px_ready_low, bound, gap_round_trip));
-            else if (bound - gap < least_holdoff_margin)
-                least_holdoff_margin = int'(bound - gap);
+            limit = bound > rewrite_bound ? bound : rewrite_bound;
+            if (gap > limit) begin
+                if (rewrite_bound >= 0)
+                    rewrite_term = $sformatf(" and L = 8(R + 24) + P after the rewrite's last word on pt_in_ = %0d", rewrite_bound);
+                if (!so_gap_job)
+                    job_note = ", no job in the gap";
+                report_error($sformatf("slice-row gap %0d cycles at beat %0d exceeds W*H + 2R + 2P + %0d (re_px_ready low) = %0d%s (R %0d)%s",
+                                       gap, so_index, so_gap_px_ready_low, bound, rewrite_term, round_trip, job_note));
+            end else if (limit - gap < least_holdoff_margin)
+                least_holdoff_margin = int'(limit - gap);
+            if (rewrite_bound >= 0 && latest_in < so_gap_start)
+                early_rewrite_gaps++;
+            if (gap > bound && gap <= rewrite_bound) begin
+                start_latency_needed++;
+                trace($sformatf("slice-row gap %0d cycles before row %0d, within L after the rewrite (%0d) only, last word on pt_in_ %0d cycles after the gap opened",
+                                gap, row, rewrite_bound, latest_in - so_gap_start));
+            end
+            if (!so_gap_job && so_gap_idle > 0) begin
+                held_gaps_without_job++;
+                trace($sformatf("slice-row gap %0d cycles before row %0d, held for a rewrite, with no job in it", gap, row));
+            end
         end else if (so_gap_idle > 0) begin
             report_error($sformatf("%0d idle cycles with so_ready high at the slice-row boundary before beat %0d, no re-encoder job ran",
                                    so_gap_idle, so_index));
         end
     endtask
 
+    task automatic close_frame_gap();
+        longint gap = cycle - last_frame_last_cycle;
+        longint limit = start_latency(frame_gap_round_trip) + FRAME_GAP_EXTRA;
+        frame_gap_open = 1'b0;
+        if (!frame_gap_clean || scanout_stop_cycle >= 0 || enable_cycle >= last_frame_last_cycle
+                || memory_ready_percent < 100 || memory_inner_gap_percent > 0)
+            return;
+        frame_gap_checks++;
+        if (gap > limit)
+            report_error($sformatf("frame %0d offered its first beat %0d cycles after the previous frame's last, bound L + 16 = 8(R + 24) + P + 16 = %0d (R %0d)",
+                                   frames_done, gap, limit, frame_gap_round_trip));
+        else if (limit - gap < least_frame_gap_margin)
+            least_frame_gap_margin = int'(limit - gap);
+    endtask
+
     function automatic void report_idle_run();
+        string job_note = job_outstanding ? ", with a re-encoder job outstanding" : "";
         if (so_idle_run > 0)
             report_error($sformatf("%0d cycles with so_valid low and so_ready high inside frame %0d, before beat %0d%s",
-                                   so_idle_run, frames_done, so_idle_beat,
-                                   job_outstanding ? ", with a re-encoder job outstanding" : ""));
+                                   so_idle_run, frames_done, so_idle_beat, job_note));
         so_idle_run = 0;
     endfunction
 
@@ -751,6 +1206,8 @@ module vdcm_decoder_tb;
             frames_since_reset = 0;
             frame_done_cycle.delete();
             last_boundary_cycle = cycle;
+            frame_gap_open = 1'b0;
+            held_rows.delete();
             return;
         end
 
@@ -784,6 +1241,14 @@ module vdcm_decoder_tb;
                 close_slice_row_gap();
         end
 
+        // Frames that follow one another, with no job, rewrite or reset between them, are at
+        // most L + 16 apart. R is only a round trip where the memory takes every request at once
+        // and sends each response's beats back to back.
+        if (frame_gap_open && (job_outstanding || rewrites.size() > 0))
+            frame_gap_clean = 1'b0;
+        if (frame_gap_open && so_valid === 1'b1 && !so_in_frame)
+            close_frame_gap();
+
         if (so_valid === 1'b1 && so_ready) begin
             if (!so_in_frame) begin
                 if (so_frame_start !== 1'b1)
@@ -793,6 +1258,20 @@ module vdcm_decoder_tb;
                                            last_boundary_cycle));
                 if (job_before_next_frame && !job_first_offered && job_outstanding)
                     report_error("frame started before the re-encoder job requested at the previous frame's end");
+                foreach (rewrites[i])
+                    if (rewrites[i].started && boundary_job(rewrites[i]))
+                        boundary_frame_starts++;
+                    else if (rewrites[i].started)
+                        report_error($sformatf("frame started while the rewrite of slice (%0d, %0d) is pending (%0d of %0d words written)",
+                                               rewrites[i].row, rewrites[i].column, rewrites[i].written, rewrites[i].words));
+                for (int i = held_rows.size() - 1; i >= 0; i--)
+                    if (longint'(held_rows[i].frame) == frames_done && held_rows[i].row == 0)
+                        held_rows.delete(i);
+                for (int slice = 0; slice < VERSIONED_SLICES; slice++) begin
+                    if (shown_pending[slice])
+                        shown_version[slice] = shown_pending_version[slice];
+                    shown_pending[slice] = 1'b0;
+                end
                 job_before_next_frame = 1'b0;
                 so_in_frame = 1'b1;
                 so_index = 0;
@@ -802,10 +1281,13 @@ module vdcm_decoder_tb;
                 report_error($sformatf("so_frame_start high inside a frame at beat %0d", so_index));
             end
 
-            expected = expected_beats[so_index];
+            expected = scanout_expected(so_index);
             expected_row_end = (so_index + 1) % block_row_beats == 0;
             if (so_data !== expected)
-                report_error($sformatf("so_data frame %0d beat %0d: %h, expected %h", frames_done, so_index, so_data, expected));
+                report_error($sformatf("so_data frame %0d beat %0d: %h, expected %h%s", frames_done, so_index, so_data, expected,
+                                       swap_rewrites ? $sformatf(" (slice %0d, version %0d)", beat_slice(so_index),
+                                                                 shown_version[beat_slice(so_index) % VERSIONED_SLICES])
+                                                     : ""));
             if (so_row_end !== expected_row_end)
                 report_error($sformatf("so_row_end %b at frame %0d beat %0d, expected %b", so_row_end, frames_done, so_index, expected_row_end));
 
@@ -820,6 +1302,15 @@ module vdcm_decoder_tb;
                 last_frame_last_cycle = cycle;
                 last_boundary_cycle = cycle;
                 trace($sformatf("frame %0d last beat", frames_done - 1));
+                for (int i = held_rows.size() - 1; i >= 0; i--)
+                    if (longint'(held_rows[i].frame) < frames_done || layout_switch_armed)
+                        held_rows.delete(i);
+                if (layout_switch_armed)
+                    switch_layout();
+                frame_gap_open = scanout_stop_cycle < 0 && enable_cycle >= 0
+                                 && cycle > enable_cycle + hclk_in_clk(WRITE_CROSSING_HCLK);
+                frame_gap_clean = !job_outstanding && rewrites.size() == 0;
+                frame_gap_round_trip = 0;
             end else if (so_index % slice_row_beats == 0) begin
                 trace($sformatf("slice row ends at beat %0d", so_index));
                 so_gap_open = 1'b1;
@@ -856,8 +1347,10 @@ module vdcm_decoder_tb;
         // Wait bound, at the first beat offered
         if (re_px_valid === 1'b1 && !job_first_offered) begin
             job_first_offered = 1'b1;
+            mark_job_started();
             trace($sformatf("job (%0d, %0d) first beat offered, scanout %s beat %0d%s", job_row, job_column,
-                            so_in_frame ? "at" : "between frames,", so_index, so_gap_open ? " (slice-row gap)" : ""));
+                            so_in_frame ? string'("at") : string'("between frames,"), so_index,
+                            so_gap_open ? string'(" (slice-row gap)") : string'("")));
             waited = cycle - job_accept_cycle;
             bound = 2 * longint'(slice_width) * slice_height + 512 + job_round_trip + PIPELINE_CYCLES + job_so_ready_low;
             if (waited > bound)
@@ -872,9 +1365,10 @@ module vdcm_decoder_tb;
             frame_beat = image_slice < 0 ? frame_beats : job_frame_beat(image_slice / 4, image_slice % 4, job_beat);
             if (frame_beat >= frame_beats) begin
                 report_error($sformatf("bench: job (%0d, %0d) beat %0d lies outside the frame", job_row, job_column, job_beat));
-            end else if (re_px_data !== expected_beats[frame_beat]) begin
-                report_error($sformatf("re_px_data job (%0d, %0d) beat %0d: %h, expected %h (frame beat %0d)",
-                                       job_row, job_column, job_beat, re_px_data, expected_beats[frame_beat], frame_beat));
+            end else if (re_px_data !== version_beat(job_version, frame_beat)) begin
+                report_error($sformatf("re_px_data job (%0d, %0d) beat %0d: %h, expected %h (frame beat %0d%s)",
+                                       job_row, job_column, job_beat, re_px_data, version_beat(job_version, frame_beat),
+                                       frame_beat, swap_rewrites ? $sformatf(", version %0d", job_version) : ""));
             end
             if (re_px_last !== (job_beat == job_beats - 1))
                 report_error($sformatf("re_px_last %b on job (%0d, %0d) beat %0d of %0d",
@@ -883,6 +1377,7 @@ module vdcm_decoder_tb;
             if (job_beat == job_beats || re_px_last === 1'b1) begin
                 job_outstanding = 1'b0;
                 job_end_cycle = cycle;
+                mark_job_done();
                 trace($sformatf("job (%0d, %0d) last beat taken", job_row, job_column));
                 jobs_done++;
             end
@@ -920,6 +1415,10 @@ module vdcm_decoder_tb;
     task automatic drive_decode_inputs();
         bit so_ready_next;
         bit frame_end_pending;
+        bit pt_valid_next;
+        logic [23:0] pt_address_next;
+        logic [255:0] pt_data_next;
+        longint index;
 
         // rst_n
         if (decode_reset_remaining > 0) begin
@@ -975,13 +1474,36 @@ module vdcm_decoder_tb;
             re_req_slice_col <= 3'(random_word(STREAM_REENCODER));
         end
 
-        // Pass-through runs in every state
-        pt_in_valid <= random_percent(STREAM_PASS_THROUGH, pt_valid_percent);
-        pt_in_addr <= 24'(random_word(STREAM_PASS_THROUGH));
-        pt_in_data <= {random_word(STREAM_PASS_THROUGH), random_word(STREAM_PASS_THROUGH),
-                       random_word(STREAM_PASS_THROUGH), random_word(STREAM_PASS_THROUGH),
-                       random_word(STREAM_PASS_THROUGH), random_word(STREAM_PASS_THROUGH),
-                       random_word(STREAM_PASS_THROUGH), random_word(STREAM_PASS_THROUGH)};
+        // Pass-through runs in every state. Random traffic is kept off the modelled memory,
+        // and the re-encoder's rewrite words take their cycles with random gaps between them.
+        pt_valid_next = random_percent(STREAM_PASS_THROUGH, pt_valid_percent);
+        pt_address_next = 24'(random_word(STREAM_PASS_THROUGH));
+        pt_data_next = {random_word(STREAM_PASS_THROUGH), random_word(STREAM_PASS_THROUGH),
+                        random_word(STREAM_PASS_THROUGH), random_word(STREAM_PASS_THROUGH),
+                        random_word(STREAM_PASS_THROUGH), random_word(STREAM_PASS_THROUGH),
+                        random_word(STREAM_PASS_THROUGH), random_word(STREAM_PASS_THROUGH)};
+        if (2 * longint'(pt_address_next) >= image_offset_words && 2 * longint'(pt_address_next) < image_offset_words + MEMORY_WORDS)
+            pt_address_next[23] = ~pt_address_next[23];
+        if (rst_n_next && rewrites.size() > 0 && rewrites[0].job_done && rewrites[0].written < rewrites[0].words
+                && cycle >= longint'(rewrites[0].write_cycle)
+                && (rewrites[0].written == 0 || !random_percent(STREAM_REWRITE, rewrite_gap_percent))) begin
+            pt_valid_next = 1'b1;
+            pt_address_next = rewrites[0].first_address + rewrites[0].written;
+            index = 2 * longint'(pt_address_next) - image_offset_words;
+            if (index >= 0 && index + 1 < MEMORY_WORDS) begin
+                if (rewrites[0].swap && index + 1 < SECOND_WORDS) begin
+                    pt_data_next = {second_memory[index + 1], second_memory[index]};
+                    second_memory[index] = frame_memory[index];
+                    second_memory[index + 1] = frame_memory[index + 1];
+                end else begin
+                    pt_data_next = {frame_memory[index + 1], frame_memory[index]};
+                end
+            end
+            rewrites[0].written = rewrites[0].written + 24'd1;
+        end
+        pt_in_valid <= pt_valid_next;
+        pt_in_addr <= pt_address_next;
+        pt_in_data <= pt_data_next;
     endtask
 
     // FABRIC DOMAIN MONITOR
@@ -1108,7 +1630,7 @@ module vdcm_decoder_tb;
         repeat (count) @(posedge hclk);
     endtask
 
-    // TEST HELPERS
+    // COMMON TEST STEPS
     task automatic wait_clk(input int count);
         repeat (count) @(negedge clk);
     endtask
@@ -1116,6 +1638,14 @@ module vdcm_decoder_tb;
     task automatic wait_decode_running();
         while (!decode_running_sure)
             @(negedge clk);
+    endtask
+
+    // STATUS[1] reads 1 after a decode reset until the domain has taken the registers again
+    task automatic wait_registers_taken();
+        wait_decode_running();
+        while (cycle <= config_deadline)
+            @(negedge clk);
+        wait_hclk(STATUS_CROSSING_HCLK + 2);
     endtask
 
     task automatic decode_reset(input int cycles);
@@ -1158,8 +1688,10 @@ module vdcm_decoder_tb;
     endtask
 
     task automatic start_scanout();
+        held_rows.delete();
         scanout_stop_cycle = -1;
         write_register(CONTROL, 32'd1);
+        enable_cycle = cycle;
     endtask
 
     // After the write has crossed, the frame in progress may finish but no other may start
@@ -1192,13 +1724,21 @@ module vdcm_decoder_tb;
     endtask
 
     task automatic wait_jobs_done();
-        while (job_outstanding || request_offered || request_queue.size() > 0)
+        while (job_outstanding || request_offered || request_queue.size() > 0 || rewrites.size() > 0)
             @(negedge clk);
     endtask
 
     // Inside a slice row, between a third and two thirds of it
     task automatic wait_mid_slice_row();
         while (!(so_in_frame && !so_gap_open && so_index % slice_row_beats >= slice_row_beats / 3
+                 && so_index % slice_row_beats < 2 * slice_row_beats / 3 + 1))
+            @(negedge clk);
+    endtask
+
+    // Between a third and two thirds of the given slice row, in this frame or the next
+    task automatic wait_mid_slice_row_in(input int row);
+        while (!(so_in_frame && !so_gap_open && so_index / slice_row_beats == row
+                 && so_index % slice_row_beats >= slice_row_beats / 3
                  && so_index % slice_row_beats < 2 * slice_row_beats / 3 + 1))
             @(negedge clk);
     endtask
@@ -1526,6 +2066,33 @@ module vdcm_decoder_tb;
             report_error($sformatf("rows: the hold-off bound was checked %0d times, at least twice expected",
                                    holdoff_checks - holdoff_before));
 
+        // Back-to-back bursts to one decoder. Each job starts with scanout stopped and its
+        // decoder's input buffer empty, and the memory takes every request at once and returns
+        // every beat a fixed cycle later without a gap. A 96-beat slice at 12 bpp keeps the
+        // fetch at its limit of outstanding beats from the first request on.
+        load_case("flat");
+        program_case();
+        set_memory(100, BURST_LATENCY, BURST_LATENCY, 0, 0);
+        memory_hold_permille = 0;
+        re_px_ready_percent = 100;
+        extend_watchdog(4 * (job_beats * 5 + 2000) + 20000);
+        for (column = 0; column < 4; column++) begin
+            wait_clk(64);
+            if (fetch_queue.size() != 0 || fetch_continuation.size() != 0)
+                report_error($sformatf("bench: reads still open before the burst job on column %0d", column));
+            jobs_before = jobs_done;
+            beat_run_longest = 0;
+            row = random_slice_row();
+            run_job(row, column, 1'b1);
+            note($sformatf("bursts: job (%0d, %0d), longest run of response beats %0d", row, column, beat_run_longest));
+            if (jobs_done != jobs_before + 1)
+                report_error($sformatf("bursts: the job on column %0d did not complete", column));
+            if (beat_run_longest < 8)
+                report_error($sformatf("bursts: longest response run %0d beats on column %0d, 8 expected, the step misses its purpose",
+                                       beat_run_longest, column));
+        end
+        expect_errors(0, "clean stream after the burst jobs");
+
         // Fastest frame memory, jobs back to back with scanout stopped
         foreach (fast_cases[i]) begin
             load_case(fast_cases[i]);
@@ -1561,6 +2128,8 @@ module vdcm_decoder_tb;
     task automatic test_reset_decode();
         logic [31:0] value;
         longint jobs_before;
+        longint rise_cycle;
+        int pulses [5] = '{SHORTEST_RESET, SHORTEST_RESET, SHORTEST_RESET, SHORTEST_RESET, 120};
         load_case("modes");
         program_case();
         set_memory(85, 4, 40, 5, 0);
@@ -1584,11 +2153,10 @@ module vdcm_decoder_tb;
             @(negedge clk);
         if (!request_offered)
             report_error("bench: re-encoder request not offered in the first cycle after rst_n rose");
-        wait_decode_running();
-        wait_hclk(STATUS_CROSSING_HCLK + 2);
+        wait_registers_taken();
         read_register(STATUS, value);
         if (value[1] !== 1'b0)
-            report_error($sformatf("STATUS %h after the decode reset, bit 1 must be 0", value));
+            report_error($sformatf("STATUS %h after the decode reset and the register set's crossing, bit 1 must be 0", value));
         read_register(FRAME_COUNT, value);
         if (value > frames_since_reset)
             report_error($sformatf("FRAME_COUNT %0d after the decode reset, %0d frames completed since", value, frames_since_reset));
@@ -1727,9 +2295,121 @@ module vdcm_decoder_tb;
         expect_register(CONTROL, 0, "CONTROL kept through the pulses");
         check_programmed("geometry kept through the pulses");
         expect_errors(0, "clean stream after the pulses");
+
+        // rst_n alone with scanout running at the non-default geometry, bits per pixel and base
+        // of bpp12, the shortest pulse at four clk phases of hclk and a long one. After each
+        // pulse the domain must take the registers again without a write, restart at the top
+        // of a frame, and decode a request offered in the first cycle after rst_n rises with
+        // the registers' values.
+        load_case("bpp12");
+        place_second_image("rows_moved");
+        program_case();
+        set_memory(100, 8, 24, 0, 0);
+        so_ready_percent = 100;
+        re_px_ready_percent = 100;
+        extend_watchdog(frame_cycles_estimate(12) + 6 * (job_beats + 2000) + 20000);
+        start_scanout();
+        foreach (pulses[i]) begin
+            wait_frames(1);
+            wait_mid_slice_row();
+            @(posedge hclk);
+            wait_clk(i % 4);
+            jobs_before = jobs_done;
+            decode_reset(pulses[i]);
+            queue_request(random_slice_row(), random_range(STREAM_TEST, 0, 7), 1'b0, 1'b1);
+            if (pulses[i] > SHORTEST_RESET) begin
+                wait_clk(RESET_EXIT);
+                wait_hclk(STATUS_CROSSING_HCLK + 3);
+                read_register(STATUS, value);
+                if (value[1] !== 1'b1 || rst_n !== 1'b0)
+                    report_error($sformatf("STATUS %h during a %0d-cycle decode reset, bit 1 must be 1", value, pulses[i]));
+            end
+            while (rst_n !== 1'b1)
+                @(negedge clk);
+            rise_cycle = cycle;
+            if (!request_offered)
+                report_error("bench: re-encoder request not offered in the first cycle after rst_n rose");
+
+            // FRAME_COUNT is back to 0 until the first frame after the reset completes
+            wait_hclk(STATUS_CROSSING_HCLK + 2);
+            read_register(FRAME_COUNT, value);
+            if (value !== 32'd0 || frames_since_reset != 0)
+                report_error($sformatf("FRAME_COUNT %0d after a %0d-cycle decode reset, %0d frames completed since, 0 expected",
+                                       value, pulses[i], frames_since_reset));
+
+            while (!job_outstanding && jobs_done == jobs_before)
+                @(negedge clk);
+            if (job_accept_cycle > rise_cycle + RESET_EXIT + hclk_in_clk(WRITE_CROSSING_HCLK) + 1)
+                report_error($sformatf("request offered as rst_n rose taken %0d cycles later, the registers arrive within %0d",
+                                       job_accept_cycle - rise_cycle, RESET_EXIT + hclk_in_clk(WRITE_CROSSING_HCLK)));
+            while (!so_in_frame)
+                @(negedge clk);
+            read_register(STATUS, value);
+            if (value[1:0] !== 2'b01)
+                report_error($sformatf("STATUS %h in the first frame after a %0d-cycle decode reset, busy and out of reset expected",
+                                       value, pulses[i]));
+            wait_jobs_done();
+            while (frames_since_reset < 2)
+                @(negedge clk);
+            if (jobs_done != jobs_before + 1)
+                report_error($sformatf("the request offered after a %0d-cycle decode reset did not complete", pulses[i]));
+            note($sformatf("bpp12: %0d-cycle decode reset, request taken %0d cycles after rst_n rose, %0d frames since",
+                           pulses[i], job_accept_cycle - rise_cycle, frames_since_reset));
+        end
+
+        // The geometry, bits per pixel and base of rows_moved written while rst_n falls and
+        // stays low. The domain must take them once it leaves reset, for the request offered
+        // as rst_n rises and for the frames.
+        wait_frames(1);
+        wait_mid_slice_row();
+        jobs_before = jobs_done;
+        for (int i = 0; i < 5; i++) begin
+            sequence_write[i] = 1'b1;
+            sequence_address[i] = PANEL_WIDTH + 12'(4 * i);
+            sequence_wdata[i] = second_config[i];
+        end
+        fork
+            ahb_run(5, 1'b0);
+            begin
+                wait_hclk(2);
+                decode_reset(MOVED_RESET);
+            end
+        join
+        if (rst_n !== 1'b0)
+            report_error("bench: rst_n rose before the register writes were done");
+        queue_request(random_range(STREAM_TEST, 0, int'(second_config[1] / second_config[2]) - 1),
+                      random_range(STREAM_TEST, 0, 7), 1'b0, 1'b1);
+        while (rst_n !== 1'b1)
+            @(negedge clk);
+        switch_layout();
+        rise_cycle = cycle;
+        while (!job_outstanding && jobs_done == jobs_before)
+            @(negedge clk);
+        if (job_accept_cycle > rise_cycle + RESET_EXIT + hclk_in_clk(WRITE_CROSSING_HCLK) + 1)
+            report_error($sformatf("request offered as rst_n rose taken %0d cycles later, the registers arrive within %0d",
+                                   job_accept_cycle - rise_cycle, RESET_EXIT + hclk_in_clk(WRITE_CROSSING_HCLK)));
+        wait_jobs_done();
+        while (frames_since_reset < 2)
+            @(negedge clk);
+        if (jobs_done != jobs_before + 1)
+            report_error("the request offered after the decode reset with register writes in flight did not complete");
+        note($sformatf("rows_moved written during a %0d-cycle decode reset, request taken %0d cycles after rst_n rose",
+                       MOVED_RESET, job_accept_cycle - rise_cycle));
+
+        stop_scanout();
+        wait_scanout_stopped();
+        wait_hclk(STATUS_CROSSING_HCLK + 2);
+        expect_frame_count("FRAME_COUNT after the decode resets with scanout running");
+        expect_status_busy(1'b0, "after the decode resets with scanout running");
+        check_programmed("rows_moved registers after the decode reset");
+        expect_errors(0, "clean stream after the decode resets with scanout running");
     endtask
 
     task automatic test_reset_fabric();
+        longint request_frame;
+        longint jobs_before;
+        longint last_cycle;
+        int gap_jobs_before;
         load_case("modes");
         extend_watchdog(frame_cycles_estimate(4) + 30000);
 
@@ -1809,6 +2489,87 @@ module vdcm_decoder_tb;
         stop_scanout();
         wait_scanout_stopped();
         expect_errors(0, "clean stream");
+
+        // hresetn alone in a middle slice row of rows_h16, at a non-zero base and 10 bpp. The
+        // frame, and a job taken after the pulse, finish with the frame's configuration, and
+        // then nothing more comes on so_.
+        load_case("rows_h16");
+        program_case();
+        set_memory(90, 4, 30, 5, 0);
+        so_ready_percent = 100;
+        re_px_ready_percent = 100;
+        extend_watchdog(frame_cycles_estimate(6) + 2 * (job_beats + 2000) + 30000);
+        start_scanout();
+        wait_frames(1);
+        wait_mid_slice_row_in(slice_rows / 2 - 1);
+        request_frame = frames_done;
+        jobs_before = jobs_done;
+        gap_jobs_before = gap_jobs;
+        pulse_fabric_reset();
+        @(negedge clk);
+        scanout_stop_cycle = cycle + hclk_in_clk(WRITE_CROSSING_HCLK);
+        queue_request(random_slice_row(), random_range(STREAM_TEST, 0, 7), 1'b0, 1'b1);
+        wait_jobs_done();
+        while (frames_done == request_frame)
+            @(negedge clk);
+        last_cycle = cycle;
+        while (cycle < last_cycle + 4000) begin
+            @(negedge clk);
+            if (so_valid === 1'b1) begin
+                report_error($sformatf("so_valid high %0d cycles after the last frame that hresetn let finish",
+                                       cycle - last_cycle));
+                break;
+            end
+        end
+        if (jobs_done != jobs_before + 1 || gap_jobs != gap_jobs_before + 1)
+            report_error("the job taken after hresetn did not run between two slice rows of the frame in flight");
+        if (frames_done != request_frame + 1)
+            report_error($sformatf("%0d frames completed after hresetn, only the one in flight expected", frames_done - request_frame));
+        expect_register(PANEL_WIDTH, 32'd1440, "PANEL_WIDTH after hresetn in rows_h16");
+        expect_register(FRAME_BASE, 32'd0, "FRAME_BASE after hresetn in rows_h16");
+        expect_status_busy(1'b0, "after the frame that hresetn let finish");
+
+        // A new geometry, bits per pixel and base written early in a frame. The frame, and a
+        // job taken after the write has crossed, keep the frame's configuration, and the next
+        // frames show rows_moved from its own part of memory.
+        load_case("rows_h16");
+        place_second_image("rows_moved");
+        program_case();
+        extend_watchdog(frame_cycles_estimate(6) + 2 * (job_beats + 2000) + 30000);
+        start_scanout();
+        wait_frames(1);
+        while (!(so_in_frame && so_index < slice_row_beats / 4))
+            @(negedge clk);
+        request_frame = frames_done;
+        jobs_before = jobs_done;
+        gap_jobs_before = gap_jobs;
+        layout_switch_armed = 1'b1;
+        for (int i = 0; i < 5; i++) begin
+            sequence_write[i] = 1'b1;
+            sequence_address[i] = PANEL_WIDTH + 12'(4 * i);
+            sequence_wdata[i] = second_config[i];
+        end
+        ahb_run(5, 1'b0);
+        wait_hclk(WRITE_CROSSING_HCLK);
+        if (!so_in_frame || frames_done != request_frame || so_index >= 2 * slice_row_beats)
+            report_error($sformatf("bench: the register write crossed at frame %0d beat %0d, too late for a job in frame %0d",
+                                   frames_done, so_index, request_frame));
+        queue_request(random_slice_row(), random_range(STREAM_TEST, 0, 7), 1'b0, 1'b1);
+        while (!job_outstanding && jobs_done == jobs_before)
+            @(negedge clk);
+        if (!so_in_frame || frames_done != request_frame)
+            report_error("bench: the job after the register write was not taken in the frame of the write");
+        wait_jobs_done();
+        if (jobs_done != jobs_before + 1 || gap_jobs != gap_jobs_before + 1)
+            report_error("the job taken after the register write did not run between two slice rows of the frame in flight");
+        while (frames_done < request_frame + 3)
+            @(negedge clk);
+        stop_scanout();
+        wait_scanout_stopped();
+        if (layout_switch_armed || frame_base != second_config[4])
+            report_error("bench: scanout did not move to rows_moved");
+        check_programmed("rows_moved registers");
+        expect_errors(0, "clean stream after the move to rows_moved");
     endtask
 
     task automatic test_frame_count();
@@ -2033,6 +2794,109 @@ module vdcm_decoder_tb;
         expect_errors(0, "clean stream");
     endtask
 
+    // Every rewrite exchanges its slice for the other version, so the bench knows from each
+    // job's place in the frame which version every later scanout decode must show
+    task automatic rewrite_job_in_frame(input string name, input int request_row, input int slice_row, input int column);
+        longint request_frame;
+        int gap_jobs_before = gap_jobs;
+        wait_mid_slice_row_in(request_row);
+        request_frame = frames_done;
+        queue_request(slice_row, column, 1'b0, 1'b1);
+        wait_jobs_done();
+        if (gap_jobs != gap_jobs_before + 1 || frames_done != request_frame)
+            report_error($sformatf("%s: the job for slice (%0d, %0d) requested in slice row %0d did not run between two slice rows of that frame",
+                                   name, slice_row, column, request_row));
+    endtask
+
+    task automatic test_rewrite();
+        string cases [2] = '{"rows_h2", "rows_h16"};
+        int row;
+        int column;
+        int first_row;
+        int first_column;
+        int next_row_before;
+        int gap_checks_before;
+        int latency_needed_before;
+        int early_gaps_before;
+        longint rewrites_before;
+
+        foreach (cases[i]) begin
+            load_case(cases[i]);
+            use_second_versions({cases[i], "_v2"});
+            program_case();
+            set_memory(100, 16, 40, 0, 0);
+            memory_hold_permille = 0;
+            so_ready_percent = 100;
+            re_px_ready_percent = 100;
+            rewrite_delay_min = 0;
+            rewrite_delay_max = 300;
+            rewrite_gap_percent = 40;
+            next_row_before = next_row_rewrites;
+            gap_checks_before = rewrite_gap_checks;
+            latency_needed_before = start_latency_needed;
+            early_gaps_before = early_rewrite_gaps;
+            rewrites_before = rewrites_done;
+            longest_rewrite_wait = 0;
+            least_holdoff_margin = 1 << 30;
+            extend_watchdog(frame_cycles_estimate(12) + 8 * (job_beats + slice_row_beats + 2000) + 30000);
+
+            // Scanout stopped. A frame enabled during the job must wait for the rewrite.
+            @(negedge clk);
+            queue_request(random_slice_row(), random_range(STREAM_TEST, 0, 3), 1'b0, 1'b1);
+            while (!job_first_offered || !job_outstanding)
+                @(negedge clk);
+            start_scanout();
+            wait_jobs_done();
+            wait_frames(1);
+
+            // In frames, requested in a slice row g with two more rows after it. A job runs after
+            // row g, or after row g + 1 where that row was already committed, so slices in rows
+            // g + 1 and g + 2 each fall in the row right after the job for one of the two, and in
+            // a later row or a row already scanned for the other. Row g + 3 is always later, row
+            // g or above always scanned. The first slice is rewritten twice, which swaps it back.
+            first_row = random_range(STREAM_TEST, 1, slice_rows - 2);
+            first_column = random_range(STREAM_TEST, 0, 3);
+            rewrite_job_in_frame(cases[i], first_row - 1, first_row, first_column);
+            row = random_range(STREAM_TEST, 0, slice_rows - 3);
+            rewrite_job_in_frame(cases[i], row, row + 2, random_range(STREAM_TEST, 0, 7));
+            rewrite_job_in_frame(cases[i], 0, slice_rows - 1, random_range(STREAM_TEST, 0, 3));
+            row = random_range(STREAM_TEST, 1, slice_rows - 3);
+            rewrite_job_in_frame(cases[i], row, random_range(STREAM_TEST, 0, row), random_range(STREAM_TEST, 0, 3));
+            rewrite_job_in_frame(cases[i], first_row > 1 ? first_row - 2 : 0, first_row, first_column + 4);
+
+            // A rewrite that outlasts a whole slice row, so that a gap before the slice's row
+            // waits for its last word
+            rewrite_delay_min = slice_row_beats + 100;
+            rewrite_delay_max = slice_row_beats + 100;
+            rewrite_job_in_frame(cases[i], 0, 2, random_range(STREAM_TEST, 0, 3));
+
+            // One that passes shortly before the end of the row after the job, so that the
+            // slice's row may start up to L after the last word
+            rewrite_delay_min = slice_row_beats - 100;
+            rewrite_delay_max = slice_row_beats - 100;
+            rewrite_job_in_frame(cases[i], 0, 2, random_range(STREAM_TEST, 0, 3));
+            rewrite_delay_min = 0;
+            rewrite_delay_max = 300;
+            wait_frames(2);
+
+            stop_scanout();
+            wait_scanout_stopped();
+            expect_errors(0, {cases[i], " clean stream"});
+            note($sformatf("%s: %0d rewrites, %0d jobs just before their slice's row, %0d gaps before a row held for a rewrite (%0d within L of the rewrite only, %0d opened within L after it had passed), longest wait for a rewrite %0d cycles, least hold-off margin %0d",
+                           cases[i], rewrites_done - rewrites_before, next_row_rewrites - next_row_before,
+                           rewrite_gap_checks - gap_checks_before, start_latency_needed - latency_needed_before,
+                           early_rewrite_gaps - early_gaps_before,
+                           longest_rewrite_wait, least_holdoff_margin));
+            if (next_row_rewrites - next_row_before < 1)
+                report_error($sformatf("%s: no job ran just before its own slice's row, the run misses its purpose", cases[i]));
+            if (start_latency_needed - latency_needed_before < 1)
+                report_error($sformatf("%s: no slice-row gap needed the start latency after a rewrite, the run misses its purpose", cases[i]));
+            if (rewrite_gap_checks - gap_checks_before < 1)
+                report_error($sformatf("%s: no slice-row gap came before a row held for a rewrite, the run misses its purpose", cases[i]));
+        end
+        swap_rewrites = 1'b0;
+    endtask
+
     // RUN
     initial begin
         for (int i = 0; i < 2; i++) begin
@@ -2045,13 +2909,13 @@ module vdcm_decoder_tb;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         void'($value$plusargs("case_dir=%s", case_dir));
+        void'($value$plusargs("max_printed=%d", max_printed_errors));
         verbose = $test$plusargs("verbose");
         seed_streams(seed);
         $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
 
         // Power-up: the shortest legal rst_n pulse and one hclk cycle of hresetn
-        wait_decode_running();
-        wait_hclk(STATUS_CROSSING_HCLK + 2);
+        wait_registers_taken();
         check_reset_values("after power-up");
 
         case (test_name)
@@ -2065,11 +2929,15 @@ module vdcm_decoder_tb;
             "errors":       test_errors();
             "workload":     test_workload();
             "reset_both":   test_reset_both();
+            "rewrite":      test_rewrite();
             default:        report_error($sformatf("unknown test %s", test_name));
         endcase
 
         note($sformatf("%0d frames, %0d re-encoder jobs, %0d fetch requests, %0d pass-through cycles checked, %0d clk cycles",
                        frames_done, jobs_done, fetch_requests, pt_checked, cycle));
+        note($sformatf("start latency: %0d gaps before a row held for a rewrite, %0d of them idle with no job, %0d within L of the rewrite only, %0d opened within L after the rewrite had passed, %0d frame gaps within L + 16 (least margin %0d), %0d frames started during a boundary job's rewrite",
+                       rewrite_gap_checks, held_gaps_without_job, start_latency_needed, early_rewrite_gaps, frame_gap_checks,
+                       frame_gap_checks > 0 ? least_frame_gap_margin : 0, boundary_frame_starts));
         finish_run();
     end
 
