@@ -48,7 +48,8 @@
       "+test=frame_count",
       "+test=errors",
       "+test=workload",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=rewrite"
     ]
   },
   "spec": "doc/plan.rst",
