@@ -38,6 +38,7 @@ module job_control #(
     // OUTPUT JOBS
     output reg                     output_job_valid,
     input  wire                    output_job_ready,
+    input  wire                    output_idle,
     output wire                    output_job_reencode,
     output wire [1:0]              output_job_decoder,
     output wire [6:0]              output_job_width_blocks,
@@ -467,6 +468,11 @@ module job_control #(
     wire                    entry_given   = ((given_next & entry_targets) == entry_targets);
     wire                    output_fire   = output_job_valid & output_job_ready;
 
+    // A row that waited for a rewrite has its coded data late, so its slices go to the decoders only
+    // once the row before has left on so_. A decoder given its next slice in the last block slot of
+    // the current one fetches that slice's first words in the slot, and would stall the row.
+    wire                    dispatch_open = ~head_resync | output_idle;
+
     assign planned_pop = output_fire;
 
     always @(posedge clk) begin
@@ -477,7 +483,7 @@ module job_control #(
         end else if (output_fire) begin
             given_q          <= {NUM_DECODERS{1'b0}};
             output_job_valid <= 1'b0;
-        end else if (!output_job_valid && !planned_empty) begin
+        end else if (!output_job_valid && !planned_empty && dispatch_open) begin
             given_q          <= given_next;
             job_valid        <= entry_given ? {NUM_DECODERS{1'b0}} : (entry_targets & ~given_next);
             output_job_valid <= entry_given;

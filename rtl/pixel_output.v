@@ -38,7 +38,8 @@ module pixel_output #(
 
     // EVENTS
     output reg                        frame_done,          // last beat of a frame taken
-    output wire                       reencode_finishing   // last beat of a re-encoder job taken now
+    output wire                       reencode_finishing,  // last beat of a re-encoder job taken now
+    output wire                       idle                 // no job queued or in progress
 );
 
     localparam integer LAST_DECODER_INDEX = NUM_DECODERS - 1;
@@ -125,6 +126,7 @@ module pixel_output #(
     );
 
     assign job_ready = ~queue_full;
+    assign idle      = ~current_valid_q & queue_empty;
 
     // CURRENT JOB
     always @(posedge clk) begin

@@ -177,6 +177,7 @@ module vdcm_decoder #(
     wire [NUM_DECODERS-1:0]    fetch_job_space;
     wire                       output_job_valid;
     wire                       output_job_ready;
+    wire                       output_idle;
     wire                       output_job_reencode;
     wire [1:0]                 output_job_decoder;
     wire [6:0]                 output_job_width_blocks;
@@ -215,6 +216,7 @@ module vdcm_decoder #(
         .fetch_job_space         (fetch_job_space),
         .output_job_valid        (output_job_valid),
         .output_job_ready        (output_job_ready),
+        .output_idle             (output_idle),
         .output_job_reencode     (output_job_reencode),
         .output_job_decoder      (output_job_decoder),
         .output_job_width_blocks (output_job_width_blocks),
@@ -338,7 +340,8 @@ module vdcm_decoder #(
         .re_px_data       (re_px_data),
         .re_px_last       (re_px_last),
         .frame_done         (frame_done),
-        .reencode_finishing (reencode_finishing)
+        .reencode_finishing (reencode_finishing),
+        .idle               (output_idle)
     );
 
     // PASS-THROUGH
