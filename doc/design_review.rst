@@ -105,3 +105,63 @@ of tb/vdcm_decoder_tb.sv) or the run record that covers the finding.
      - The target is on the placed count, and the plan budgets the cells
        added after synthesis.
      - run table in runs/
+
+Second review
+-------------
+
+A second review of the plan, made from the requirements and the plan
+alone, worked four more cases through it. Each held for the plan as
+written. We added the directed test first, ran it on the design as it
+stood, and changed the design only where the test failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A job on an empty decoder may claim 64 beats, and the controller
+       returns them back to back, while the input buffer takes half a beat
+       a cycle. A 4-beat staging register would overflow with
+       ``fm_rsp_ready`` high.
+     - serious
+     - Already handled: the staging FIFO holds 8 beats, and the fetch unit
+       counts a beat as outstanding until it has left the FIFO, at most 8
+       a decoder. The rule is now stated in the specification.
+     - ``+test=reencoder`` (gapless responses to one decoder, every column);
+       fails with a 12-beat limit
+   * - S2
+     - After a job, scanout could request the slice while the re-encoder
+       was still writing it back, and decode a mix of old and new words.
+     - serious
+     - The rewrite is pending from the job's start until the slice's last
+       word leaves on ``pt_out_``. The slice row that holds it waits and
+       then starts from full input buffers, no frame starts, and
+       ``re_req_ready`` stays low. The controller must finish a
+       ``pt_out_`` write before later reads. The hold-off bound gains the
+       start latency after the last word.
+     - ``+test=rewrite`` (two geometries, slice in the next, a later and an
+       earlier row, late write-backs)
+   * - S3
+     - After ``rst_n`` alone, a request in the first cycle could be decoded
+       with the reset geometry before the registers crossed again, and a
+       set in flight across the reset could lack writes made during it.
+     - serious
+     - No job or frame starts until a fresh register set has arrived. A set
+       in flight across the reset is acknowledged and dropped.
+       ``STATUS[1]`` stays 1 until the new set arrives.
+     - ``+test=reset_decode`` (8-cycle pulses at four ``hclk`` phases, a
+       request in the first cycle after reset, writes during reset)
+   * - S4
+     - A fabric reset or a register write in mid-frame could change the
+       geometry of jobs taken later in that frame.
+     - serious
+     - Scanout already used a copy taken at frame start. Jobs started in a
+       frame now use that copy too, and jobs between frames the latest
+       registers.
+     - ``+test=reset_fabric`` (``hresetn`` and a new geometry and base
+       written in mid-frame, each followed by a job)
