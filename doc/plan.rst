@@ -251,8 +251,10 @@ frame starts until the register set has crossed again, which the fabric
 side sends unasked when it sees that reset. After a job, its slice's
 rewrite is pending until the slice's last 256-bit word leaves the
 pass-through's second stage, which job control compares against. Until
-then scanout requests none of that slice's words and no frame starts, so
-a scanout decode reads the old slice or the new one, never a mix.
+then the slice row that holds it is not planned and no frame starts, so
+a scanout decode reads the old slice or the new one, never a mix. The
+held row goes to the decoders only after the row before has left on
+``so_``, and starts like a frame, from full input buffers.
 
 Each slice decoder reconstructs one block every 16 cycles, so four give
 four pixels a cycle, which is one ``so_`` beat a cycle. There is no margin,

@@ -12,10 +12,8 @@ extract_routed
 
 # WHAT IS LEFT
 proc misses {} {
-    set count 0
-    foreach delay {max min} {
-        incr count [llength [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]]
-    }
+    set count [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]]
+    incr count [llength [find_timing_paths -path_delay min -slack_max $::eco_hold_margin -group_path_count 1000000 -endpoint_path_count 1]]
     foreach kind {-max_slew -max_capacitance -max_fanout} {
         incr count [regexp -all -line {VIOLATED} [with_output_to_variable report {report_check_types $kind -violators}]]
     }
@@ -24,7 +22,7 @@ proc misses {} {
 
 set before [slack_figures]
 set left [misses]
-puts "setup, hold, slew, load and fanout misses on the extracted wires: $left"
+puts "setup, hold (under the ECO margin), slew, load and fanout misses on the extracted wires: $left"
 if {$left == 0} {
     write_figures $flow_dir/reports/14_eco.rpt [concat [list "nothing to repair"] $before [list [cell_figures]]]
     save_stage 14_eco
@@ -54,7 +52,7 @@ set pins_before [net_pins]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 set touched 0
 dict for {name terms} [net_pins] {
