@@ -214,6 +214,7 @@ FORCE:
 # Rebuilds the block to GDS from a clean checkout, runs the project's own
 # checks on the final views, then the sign-off command.
 SIGNOFF_OUT := $(BUILD)/signoff/vdcm_decoder
+SIGNOFF_FLAGS ?=                      # --record renews runs/signoff.csv from this run
 
 .PHONY: signoff
 signoff: final $(FLOW)/power_sources.toml
@@ -223,7 +224,7 @@ signoff: final $(FLOW)/power_sources.toml
 	python3 scripts/check_vt_share.py $(FLOW)/final.def | tee $(BUILD)/checks/vt_share_final.rpt
 	$(MAKE) check-floorplan reset-x scan-shift
 	$(MAKE) reset-x-netlist RESET_X_NETLIST=$(FLOW)/final.v
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 # CI
 # The bench with its coverage and mutants, the flow through global placement
