@@ -200,7 +200,8 @@ offset   name             access  reset        bits
 =======  ===============  ======  ===========  =================================
 0x00     CONTROL          RW      0            [0] enable: run frames back to back
 0x04     STATUS           RO      --           [0] busy: a frame or a job is
-                                               running; [1] the decode domain
+                                               running, or a rewrite is
+                                               pending; [1] the decode domain
                                                is in reset or has not yet
                                                taken the registers again
 0x08     ERRORS           RW1C    0            [0] invalid mode, [1] substream
