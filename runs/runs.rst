@@ -78,3 +78,23 @@ clocks are ideal, so hold is only meaningful from the tree onwards.
      - 0
      - 163.08 x 261.09
      - 97,343 placed, 18,983 um2
+   * - `Review cases <review_cases.rst>`_
+     - d1ed61e
+     - bench only
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - `Signed-off layout <signed_off.rst>`_
+     - d1ed61e
+     - final, SIGNOFF PASS
+     - 44.2 (sign-off), 34.3 (flow)
+     - 0
+     - 10.6 (FF)
+     - 0
+     - 0
+     - 163.08 x 261.09
+     - 97,923 placed, 19,024 um2
