@@ -151,6 +151,28 @@ $(FLOW)/reports/final_%.done: $(FLOW)/final.odb $(FLOW)/final.spef flow/report_t
 	    $(PNR) flow/report_timing.tcl > $(FLOW)/logs/final_$*.log 2>&1 || { tail -n 20 $(FLOW)/logs/final_$*.log; exit 1; }
 	@touch $@
 
+# HAND-OFF VIEWS
+# GDS, netlist, parasitics and constraints as built, an abstract LEF, and a
+# Liberty timing model for each corner, written one corner a session.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := SS FF
+
+$(HANDOFF)/vdcm_decoder_%.lib: $(FLOW)/final.odb $(FLOW)/final.spef flow/handoff.tcl $(COMMON) $(SDC)
+	@mkdir -p $(HANDOFF)
+	HANDOFF_CORNER=$(shell echo $* | tr a-z A-Z) HANDOFF_DIR=$(abspath $(HANDOFF)) \
+	    $(PNR) flow/handoff.tcl > $(HANDOFF)/model_$*.log 2>&1 || { tail -n 20 $(HANDOFF)/model_$*.log; exit 1; }
+
+$(HANDOFF)/vdcm_decoder.lef: $(HANDOFF)/vdcm_decoder_ss.lib
+
+.PHONY: handoff
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vdcm_decoder_$(shell echo $(corner) | tr A-Z a-z).lib) \
+        $(HANDOFF)/vdcm_decoder.lef $(FLOW)/final.gds
+	cp $(FLOW)/final.gds $(HANDOFF)/vdcm_decoder.gds
+	cp $(FLOW)/final.v $(HANDOFF)/vdcm_decoder.v
+	cp $(FLOW)/final.spef $(HANDOFF)/vdcm_decoder.spef
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
+
 # CHECKS AND PICTURES
 # The bit-slice check runs on the placed database and again on the routed one.
 $(FLOW)/bitslice.check: $(FLOW)/9_detail_place.odb scripts/check_bitslice.tcl
