@@ -301,6 +301,11 @@ def main():
     if wanted('rows_h16') or wanted('rows_h16_v2'):
         make_pair(args.out, 'rows_h16', rows_h16, screen_image(256, 64, 30), screen_image(256, 64, 31))
 
+    # Thirty-two slice rows of two-block slices, four beats of coded data each. With scanout held
+    # back the fetch can then commit rows far ahead of the decoders.
+    if wanted('rows_small'):
+        make(args.out, 'rows_small', vm.Geometry(64, 64, 2, 192), screen_image(64, 64, 33))
+
     # A second image above rows_h16 and bpp12 in memory, which scanout moves to when the
     # registers change
     if wanted('rows_moved'):
