@@ -27,6 +27,9 @@ module vdcm_decoder_tb;
     localparam real HCLK_OFFSET_NS     = 0.37;
     localparam int MAX_PRINTED_ERRORS  = 40;
     localparam int ROW_JOBS            = 3;          // re-encoder jobs inside frames of the rows case
+    localparam int SMALL_ROW_JOBS      = 2;          // re-encoder jobs in rows_small, each taken while so_ready is held low
+    localparam int STALL_MIN           = 200;        // cycles so_ready is held low for each of them
+    localparam int STALL_MAX           = 400;
     localparam int BURST_LATENCY       = 1;          // fixed frame-memory latency of the back-to-back burst step
 
     localparam logic [11:0] CONTROL        = 12'h000;
@@ -1962,6 +1965,8 @@ module vdcm_decoder_tb;
         string fast_cases [2] = '{"flat", "geom_h20"};
         int fast_jobs [2] = '{6, 2};
         int column;
+        int taken_row;
+        int stall;
         load_case("modes");
         program_case();
         set_memory(100, 24, 24, 0, 0);
@@ -2123,6 +2128,51 @@ module vdcm_decoder_tb;
                                        fast_cases[i], beat_run_longest));
         end
         expect_errors(0, "clean stream after the fast jobs");
+
+        // Two-block slices with scanout held back. The fetch commits many short rows ahead of the
+        // decoders, and a request taken during the stall must wait behind them and still run
+        // between two slice rows of its frame.
+        load_case("rows_small");
+        program_case();
+        set_memory(100, 16, 16, 0, 0);
+        so_ready_percent = 100;
+        re_px_ready_percent = 100;
+        extend_watchdog(frame_cycles_estimate(SMALL_ROW_JOBS + 2) + SMALL_ROW_JOBS * (STALL_MAX + job_beats + 2000) + 20000);
+        jobs_before = jobs_done;
+        least_wait_margin = 1 << 30;
+        least_holdoff_margin = 1 << 30;
+        start_scanout();
+        wait_frames(1);
+        for (int job = 0; job < SMALL_ROW_JOBS; job++) begin
+            wait_mid_slice_row_in(random_range(STREAM_TEST, 2, slice_rows / 2));
+            request_frame = frames_done;
+            gap_jobs_before = gap_jobs;
+            stall = random_range(STREAM_TEST, STALL_MIN, STALL_MAX);
+            so_ready_low_remaining = stall;
+            wait_clk(random_range(STREAM_TEST, STALL_MIN / 4, STALL_MIN / 2));
+            queue_request(random_slice_row(), random_range(STREAM_TEST, 0, 7), 1'b0, 1'b1);
+            while (!job_outstanding)
+                @(negedge clk);
+            taken_row = so_index / slice_row_beats;
+            if (so_ready_low_remaining == 0)
+                report_error($sformatf("rows_small: job %0d was taken after so_ready rose, the step misses its purpose", job));
+            while (job_outstanding && !job_first_offered)
+                @(negedge clk);
+            note($sformatf("rows_small: job (%0d, %0d) taken in slice row %0d during a %0d-cycle so_ready stall, first beat before row %0d",
+                           job_row, job_column, taken_row, stall, so_index / slice_row_beats));
+            wait_jobs_done();
+            if (gap_jobs != gap_jobs_before + 1 || frames_done != request_frame)
+                report_error($sformatf("rows_small: job %0d taken during the stall did not run between two slice rows of that frame", job));
+        end
+        wait_frames(1);
+        stop_scanout();
+        wait_scanout_stopped();
+        expect_errors(0, "rows_small clean stream");
+        note($sformatf("rows_small: %0d jobs, least margin %0d cycles on the wait and %0d on the hold-off",
+                       jobs_done - jobs_before, least_wait_margin, least_holdoff_margin));
+        if (jobs_done != jobs_before + SMALL_ROW_JOBS)
+            report_error($sformatf("rows_small: %0d re-encoder jobs completed, %0d were requested",
+                                   jobs_done - jobs_before, SMALL_ROW_JOBS));
     endtask
 
     task automatic test_reset_decode();
