@@ -53,3 +53,40 @@ bench.
 
 Not run here: a whole mutants run and coverage after the bench changes. CI
 runs both on every landing.
+
+After the review cases
+----------------------
+
+The RTL of d1ed61e and its bench (record "Review cases") changed the
+sample that sign-off draws. The whole sign-off of that RTL (record
+"Signed-off layout") caught 29 of 30 mutants and 16 of 20 control
+mutants, and left five survivors::
+
+    survivor 9 (all): rtl/fetch_unit.v:92: u_fetch_unit.decoder_lane[1].outstanding_q[1] inverted ...
+    survivor 99 (control): rtl/substream_parser.v:220: 'overflow_now || underflow_now' stuck at 0 ...
+    survivor 101 (control): rtl/dequantizer.v:19: ... u_dequantizer.load stuck at 1 ...
+    survivor 103 (control): rtl/job_control.v:341: '~planned_full' stuck at 1 in 'row_boundary & reencode_pending_q & geometry_ready & address_ready & ~planned_full' ...
+    survivor 105 (control): rtl/job_control.v:479: ... stuck at 1 in 'if (!rst_n) begin', in the logic of u_job_control.output_job_valid
+
+9, 99 and 105 are the survivors above, and 101 is the former 102 (the
+dequantizer's QP lane load) under a new number. 103 was new: a re-encoder
+job could start into a full queue of planned rows, which needs many rows
+committed ahead of held-back decoders. The rows_small case (32 slice rows
+of two-block slices at 12 bpp) and a step at the end of the reencoder run,
+which holds ``so_ready`` low for 200 to 400 cycles and offers a request
+during the stall, now catch it::
+
+    ERROR 49643.500 ns: re_px_data job (31, 1) beat 0: 8080802e80d2cb8035808080, expected 808080808080808080808080 (frame beat 996)
+
+With that bench, ``signoff run --only design,bench,coverage,mutants``
+caught 29 of 30 and 17 of 20, with coverage unchanged at 98.6% of lines and
+98.5% of branches.
+
+105 keeps its value through ``rst_n`` only until the output stage takes
+the job, and the output stage's queue is ready from the second cycle of
+the decode-domain reset. A legal reset lasts at least 8 cycles at the pin
+and at least 2 inside, so the mutant matches the design at the ports. Only
+a 1-cycle internal reset, which the synchronizer cannot pass, would show
+it. This rests on reading the RTL and on runs with resets during long
+``so_ready`` stalls, in which ``output_job_valid`` was never seen high at
+the reset.
