@@ -77,3 +77,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_gpixel_per_s"      # scanout pixels per ns over the workload run
 min = 4.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # frozen at RTL freeze: 163.080 x 261.090 um at 54% and 1.6:1; never grows
+max = 42579
