@@ -48,10 +48,14 @@ reset-x-rtl: $(RTL_FILES) tb/reset_x_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
 SCAN_NETLIST ?= $(BUILD)/flow/8_resize.v
 SCAN_CHAIN_LIST ?= $(BUILD)/flow/scan_chains.tsv
 SCAN_STITCH_REPORT ?= $(BUILD)/flow/reports/scan_chains.rpt
-SCAN_SHIFT_DIR = $(CHECKS_DIR)/scan_shift
+SCAN_SHIFT_DIR ?= $(CHECKS_DIR)/scan_shift
 
-.PHONY: scan-shift
-scan-shift: $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $(SCAN_STITCH_REPORT) tb/scan_shift_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
+.PHONY: scan-shift scan-shift-run
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $(SCAN_STITCH_REPORT)
+	$(MAKE) scan-shift-run
+
+# The run alone, on the files as they stand
+scan-shift-run: tb/scan_shift_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
 	@mkdir -p $(SCAN_SHIFT_DIR)
 	$(CHECK_SIM) --top scan_shift_tb tb/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) \
 	    +chains=$(SCAN_CHAIN_LIST) +stitch_report=$(SCAN_STITCH_REPORT) \
