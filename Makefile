@@ -113,15 +113,34 @@ $(FLOW)/12_detail_route.odb: $(FLOW)/12_detail_route.sums
 $(FLOW)/13_fill.sums: flow/fill.tcl $(COMMON) $(FLOW)/12_detail_route.odb
 $(FLOW)/13_fill.odb: $(FLOW)/13_fill.sums
 	$(call run_timed_stage,flow/fill.tcl)
+$(FLOW)/13_fill.def: $(FLOW)/13_fill.odb ;
 
-$(FLOW)/14_eco.sums: flow/eco.tcl $(COMMON) $(FLOW)/13_fill.odb $(SDC) $(FLOW_SHIFT_SDC)
+# EXTRACTION
+# Timing, repair and the hand-off views read parasitics extracted from the
+# DEF of a routed stage as sign-off extracts them (tools/README.rst).
+define run_extract
+	@echo "extract $(1)"
+	EXTRACT_DEF=$(FLOW_DIR)/$(1).def EXTRACT_SPEF=$(FLOW_DIR)/$(1).spef \
+	    $(EXTRACT) flow/extract.tcl > $(FLOW)/logs/extract_$(1).log 2>&1 \
+	    || { tail -n 20 $(FLOW)/logs/extract_$(1).log; exit 1; }
+endef
+
+$(FLOW)/13_fill_extract.sums: flow/extract.tcl $(COMMON) $(FLOW)/13_fill.odb
+$(FLOW)/13_fill.spef: $(FLOW)/13_fill_extract.sums
+	$(call run_extract,13_fill)
+
+$(FLOW)/14_eco.sums: flow/eco.tcl $(COMMON) $(FLOW)/13_fill.odb $(FLOW)/13_fill.spef $(SDC) $(FLOW_SHIFT_SDC)
 $(FLOW)/14_eco.odb: $(FLOW)/14_eco.sums
 	$(call run_timed_stage,flow/eco.tcl)
 
 $(FLOW)/15_final.sums: flow/final.tcl $(COMMON) $(FLOW)/14_eco.odb
 $(FLOW)/final.odb: $(FLOW)/15_final.sums
 	$(call run_timed_stage,flow/final.tcl)
-$(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef: $(FLOW)/final.odb ;
+$(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/final.odb ;
+
+$(FLOW)/final_extract.sums: flow/extract.tcl $(COMMON) $(FLOW)/final.odb
+$(FLOW)/final.spef: $(FLOW)/final_extract.sums
+	$(call run_extract,final)
 
 # GDS
 # The cells' GDS in every Vt flavour. The platform has none for its SRAM
@@ -143,7 +162,7 @@ $(FLOW)/final.gds: $(FLOW)/final.def scripts/stream_gds.py
 
 # FINAL TIMING
 # One corner a session, each mode, on the extracted wires of the final layout.
-FINAL_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(FLOW)/reports/final_$(mode)_$(corner).done))
+FINAL_REPORTS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(FLOW)/reports/final_$(mode)_$(corner).done))
 
 $(FLOW)/reports/final_%.done: $(FLOW)/final.odb $(FLOW)/final.spef flow/report_timing.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc
 	REPORT_STAGE=final REPORT_SPEF=$(FLOW_DIR)/final.spef REPORT_CORNER=$(lastword $(subst _, ,$*)) \
@@ -152,26 +171,48 @@ $(FLOW)/reports/final_%.done: $(FLOW)/final.odb $(FLOW)/final.spef flow/report_t
 	@touch $@
 
 # HAND-OFF VIEWS
-# GDS, netlist, parasitics and constraints as built, an abstract LEF, and a
-# Liberty timing model for each corner, written one corner a session.
+# What a chip team integrates from: an abstract LEF, a Liberty timing model
+# at SS, TT and FF (one corner a session) and the SDC of each mode. Each view
+# gets a header with its generator and the last commit of its sources, and
+# make handoff-commit copies them into handoff/, where sign-off's rebuilt
+# check compares them with every later build. GDS, netlist and SPEF stay
+# build products, listed with their SHA-256.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_CORNERS := SS FF
+HANDOFF_RAW := $(HANDOFF)/raw
+HANDOFF_SOURCES := rtl constraints flow tools/synth.tcl tools/tools.mk
+HANDOFF_VIEWS := vdcm_decoder.lef vdcm_decoder_ss.lib vdcm_decoder_tt.lib vdcm_decoder_ff.lib \
+    vdcm_decoder_func.sdc vdcm_decoder_shift.sdc
+handoff_commit = $(shell git log -1 --format=%H -- $(HANDOFF_SOURCES) 2>/dev/null)$(if \
+    $(shell git status --porcelain -- $(HANDOFF_SOURCES) 2>/dev/null),+uncommitted)
 
-$(HANDOFF)/vdcm_decoder_%.lib: $(FLOW)/final.odb $(FLOW)/final.spef flow/handoff.tcl $(COMMON) $(SDC)
-	@mkdir -p $(HANDOFF)
-	HANDOFF_CORNER=$(shell echo $* | tr a-z A-Z) HANDOFF_DIR=$(abspath $(HANDOFF)) \
-	    $(PNR) flow/handoff.tcl > $(HANDOFF)/model_$*.log 2>&1 || { tail -n 20 $(HANDOFF)/model_$*.log; exit 1; }
+$(HANDOFF_RAW)/vdcm_decoder_%.lib: $(FLOW)/final.odb $(FLOW)/final.spef flow/handoff.tcl $(COMMON) $(SDC)
+	@mkdir -p $(HANDOFF_RAW)
+	HANDOFF_CORNER=$(shell echo $* | tr a-z A-Z) HANDOFF_DIR=$(abspath $(HANDOFF_RAW)) \
+	    $(PNR) flow/handoff.tcl > $(HANDOFF_RAW)/model_$*.log 2>&1 || { tail -n 20 $(HANDOFF_RAW)/model_$*.log; exit 1; }
 
-$(HANDOFF)/vdcm_decoder.lef: $(HANDOFF)/vdcm_decoder_ss.lib
+$(HANDOFF_RAW)/vdcm_decoder.lef: $(HANDOFF_RAW)/vdcm_decoder_ss.lib
 
-.PHONY: handoff
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vdcm_decoder_$(shell echo $(corner) | tr A-Z a-z).lib) \
-        $(HANDOFF)/vdcm_decoder.lef $(FLOW)/final.gds
+$(HANDOFF_RAW)/vdcm_decoder_func.sdc: $(FLOW)/final.odb $(FLOW)/final.spef flow/handoff_sdc.tcl $(COMMON) \
+        constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+	@mkdir -p $(HANDOFF_RAW)
+	HANDOFF_DIR=$(abspath $(HANDOFF_RAW)) \
+	    $(PNR) flow/handoff_sdc.tcl > $(HANDOFF_RAW)/sdc.log 2>&1 || { tail -n 20 $(HANDOFF_RAW)/sdc.log; exit 1; }
+
+$(HANDOFF_RAW)/vdcm_decoder_shift.sdc: $(HANDOFF_RAW)/vdcm_decoder_func.sdc
+
+.PHONY: handoff handoff-commit
+handoff: $(addprefix $(HANDOFF_RAW)/,$(HANDOFF_VIEWS)) $(FLOW)/final.gds scripts/stamp_view.py
+	$(foreach view,$(HANDOFF_VIEWS),python3 scripts/stamp_view.py --generator "make handoff" \
+	    --commit "$(handoff_commit)" $(HANDOFF_RAW)/$(view) $(HANDOFF)/$(view) &&) true
 	cp $(FLOW)/final.gds $(HANDOFF)/vdcm_decoder.gds
 	cp $(FLOW)/final.v $(HANDOFF)/vdcm_decoder.v
 	cp $(FLOW)/final.spef $(HANDOFF)/vdcm_decoder.spef
-	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
+	cd $(HANDOFF) && sha256sum vdcm_decoder.gds vdcm_decoder.v vdcm_decoder.spef > SHA256SUMS
+	cat $(HANDOFF)/SHA256SUMS
+
+handoff-commit: handoff
+	@mkdir -p handoff
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) handoff/
 
 # CHECKS AND PICTURES
 # The bit-slice check runs on the placed database and again on the routed one.
@@ -181,8 +222,7 @@ $(FLOW)/bitslice.check: $(FLOW)/9_detail_place.odb scripts/check_bitslice.tcl
 	@touch $@
 
 $(FLOW)/bitslice_routed.check: $(FLOW)/final.odb scripts/check_bitslice.tcl
-	CHECK_DB=$(FLOW_DIR)/final.odb CHECK_SITES=$(FLOW_DIR)/bitslice_sites.tsv \
-	    $(PNR) scripts/check_bitslice.tcl 2>&1 | tee $@.log
+	$(MAKE) check-bitslice-routed
 	@touch $@
 
 $(FLOW)/routed.png: $(FLOW)/final.def scripts/layout_image.tcl
@@ -239,14 +279,48 @@ SIGNOFF_OUT := $(BUILD)/signoff/vdcm_decoder
 SIGNOFF_FLAGS ?=                      # --record renews runs/signoff.csv from this run
 
 .PHONY: signoff
-signoff: final $(FLOW)/power_sources.toml
+signoff: final handoff $(FLOW)/power_sources.toml
+	$(MAKE) check-power-sources check-vt-final check-floorplan check-port-budgets reset-x scan-shift
+	$(MAKE) reset-x-netlist RESET_X_NETLIST=$(FLOW)/final.v
+	$(MAKE) scan-shift-final
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+
+# PROJECT CHECKS ON BUILT FILES
+# These have no file prerequisites, so each runs on the files as they stand:
+# make signoff calls them once the layout is built, and sign-off's fault
+# entries run them again on damaged copies.
+.PHONY: check-power-sources check-vt-final check-bitslice-routed check-floorplan-built check-port-budgets \
+    scan-shift-final damage-db
+check-power-sources:
 	@cmp $(FLOW)/power_sources.toml signoff/vdcm_decoder.sources.toml \
-	    || { echo "the committed power sources differ from the grid: run make power-sources"; exit 1; }
+	    || { echo "FAIL power sources: the committed feed points differ from the grid; run make power-sources"; exit 1; }
+	@echo "PASS power sources: signoff/vdcm_decoder.sources.toml matches the grid"
+
+check-vt-final:
 	@mkdir -p $(BUILD)/checks
 	python3 scripts/check_vt_share.py $(FLOW)/final.def | tee $(BUILD)/checks/vt_share_final.rpt
-	$(MAKE) check-floorplan reset-x scan-shift
-	$(MAKE) reset-x-netlist RESET_X_NETLIST=$(FLOW)/final.v
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+
+check-bitslice-routed:
+	CHECK_DB=$(FLOW_DIR)/final.odb CHECK_SITES=$(FLOW_DIR)/bitslice_sites.tsv \
+	    $(PNR) scripts/check_bitslice.tcl 2>&1 | tee $(FLOW)/bitslice_routed.check.log
+
+check-floorplan-built:
+	CHECK_DB=$(FLOW_DIR)/8_resize.odb $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/logs/check_floorplan.log
+
+check-port-budgets:
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/check_port_budgets.py $(foreach corner,ss ff,$(HANDOFF)/vdcm_decoder_$(corner).lib) \
+	    | tee $(BUILD)/checks/port_budgets.rpt
+
+# The scan shift on the netlist that ships, after the trees, repair and the
+# ECO, with the chains as the clock tree stage ordered them
+scan-shift-final:
+	$(MAKE) scan-shift-run SCAN_NETLIST=$(FLOW)/final.v SCAN_CHAIN_LIST=$(FLOW)/scan_chains_clock_tree.tsv \
+	    SCAN_STITCH_REPORT=$(FLOW)/reports/scan_chains_clock_tree.rpt SCAN_SHIFT_DIR=$(BUILD)/checks/scan_shift_final
+
+# Sign-off's fault entries damage a built database with a script of tests/faults
+damage-db:
+	DAMAGE_DB=$(abspath $(DAMAGE_DB)) $(PNR) $(DAMAGE_SCRIPT)
 
 # CI
 # The bench with its coverage and mutants, the flow through global placement
@@ -276,7 +350,7 @@ vt-share: $(FLOW)/9_detail_place.def scripts/check_vt_share.py
 	python3 scripts/check_vt_share.py $< | tee $(BUILD)/checks/vt_share.rpt
 
 check-floorplan: $(FLOW)/8_resize.odb scripts/check_floorplan.tcl
-	CHECK_DB=$(FLOW_DIR)/8_resize.odb $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/logs/check_floorplan.log
+	$(MAKE) check-floorplan-built
 
 clean-flow:
 	rm -rf $(FLOW)

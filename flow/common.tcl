@@ -43,26 +43,41 @@ proc load_stage_corners {stage} {
     read_db $::flow_dir/$stage.odb
 }
 
-# Constraints as sign-off reads them behind a built tree
-proc read_constraints_after_tree {} {
+# Constraints as sign-off reads them behind a built tree. Port budgets
+# count from the register whose clock arrival is nearest the mean when the
+# SDC is read, so the wires are annotated first: picked without them, that
+# register arrived 4.5 ps from the extracted mean, and every port path moved
+# with it. They are annotated again after, for the ports' loads.
+proc read_constraints_after_tree {{annotate {}} {sdc ""}} {
+    if {$sdc eq ""} {
+        set sdc $::env(FLOW_SDC)
+    }
+    uplevel #0 $annotate
     set ::clock_tree_built 1
-    read_sdc $::env(FLOW_SDC)
+    read_sdc $sdc
     set_propagated_clock [all_clocks]
+    uplevel #0 $annotate
 }
 
 # Both modes at both corners, for repair. Scenes slow and fast time the
-# functional mode, and shift_slow and shift_fast the scan shift.
-proc read_modes_after_tree {} {
+# functional mode, and shift_slow and shift_fast the scan shift. The shift
+# scenes exist before their SDC is read, so that its port budgets find the
+# clock arrivals.
+proc read_modes_after_tree {{annotate {}}} {
+    uplevel #0 $annotate
+    set ::clock_tree_built 1
     set_mode func
-    read_constraints_after_tree
-    set_mode shift
-    read_sdc $::env(FLOW_SHIFT_SDC)
+    read_sdc $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
+    set_mode shift
     dict for {scene corner} $::timing_corners {
         set libraries [concat [get_libs *_${corner}_*] [get_libs fakeram*]]
         define_scene shift_$scene -mode shift -liberty [lmap library $libraries {get_name $library}]
     }
+    read_sdc $::env(FLOW_SHIFT_SDC)
+    set_propagated_clock [all_clocks]
     set_mode func
+    uplevel #0 $annotate
 }
 
 # Wire values for estimates: the kit's per layer, clock nets on the layer the tree will use
@@ -127,6 +142,12 @@ proc find_decoders {} {
         fail "decoder indices [dict keys $decoders] are not 0 to 3"
     }
     return $decoders
+}
+
+# Height of a port's pin
+proc port_y {name} {
+    set box [[lindex [[[block] findBTerm $name] getBPins] 0] getBBox]
+    return [$box yCenter]
 }
 
 # Longest common start of two instance paths, cut after a hierarchy separator
@@ -270,7 +291,26 @@ proc route_violations {file} {
     return $count
 }
 
-# Parasitics of the routed wires, by the kit's extraction rules
+# The technology LEF gives the cuts no resistance, so each via layer takes
+# the kit's value from the platform's RC settings (kilohms there, ohms here)
+# before an extraction, as sign-off's does.
+proc set_via_resistance {} {
+    set settings [open $::platform_dir/setRC.tcl]
+    set count 0
+    foreach line [split [read $settings] \n] {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+            incr count
+        }
+    }
+    close $settings
+    if {$count == 0} {
+        fail "no via resistance in $::platform_dir/setRC.tcl"
+    }
+}
+
+# The router's own estimate of the routed wires, for figures within a stage.
+# The SPEF that timing, hand-off and repair read comes from extract.tcl.
 proc extract_routed {} {
     extract_parasitics -ext_model_file $::platform_dir/$::extraction_rules -for_timing
 }

@@ -106,7 +106,7 @@ set scan_enable_fanout 12
 # REPAIR
 set setup_margin 10
 set hold_margin 5
-set eco_hold_margin 10                ;# the flow's one-corner report read fast hold 9 ps below sign-off and the ECO session, so the ECO keeps 10 ps
+set eco_hold_margin 2                 ;# on sign-off's parasitics the ECO's session read hold within 0.5 ps of sign-off; 1.5 ps more for the rerouted wires
 set hold_cells {HB*xp67_ASAP7_75t_R}  ;# delay cells, barred with the other *xp* cells except for hold repair
 
 # ROUTING

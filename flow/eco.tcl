@@ -1,14 +1,13 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage_corners 13_fill
-read_modes_after_tree
 set_wire_model
+read_modes_after_tree [list read_spef $flow_dir/13_fill.spef]
 set_dont_use [concat $dont_use_cells $clock_gate_dont_use]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
 foreach {layers adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
-extract_routed
 
 # WHAT IS LEFT
 proc misses {} {

@@ -44,4 +44,5 @@ write_figures $flow_dir/reports/13_fill.rpt [list \
     "[llength [[block] getRows]] rows with all $sites sites filled: $fillers fill cells, $taps taps kept" [cell_figures]]
 
 save_stage 13_fill
+write_def $flow_dir/13_fill.def
 exit

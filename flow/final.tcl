@@ -17,11 +17,7 @@ if {[llength $clashes] > 0} {
     fail "[llength $clashes] instances share their name with a net, such as [lrange $clashes 0 4]"
 }
 
-# The database and DEF go out before extraction, which drops the router's patches.
 save_stage final
 write_def $flow_dir/final.def
 write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $flow_dir/final.v
-
-extract_parasitics -ext_model_file $platform_dir/$extraction_rules
-write_spef $flow_dir/final.spef
 exit

@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage_corners 10_clock_tree
-read_modes_after_tree
 set_wire_model
+read_modes_after_tree {estimate_parasitics -placement}
 set_dont_use [concat $dont_use_cells $clock_gate_dont_use]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
 foreach {layers adjustment} $global_route_adjustments {
@@ -15,10 +15,12 @@ estimate_parasitics -global_routing
 set before [slack_figures]
 
 # REPAIR ON THE ROUTES
+# Hold is left to the ECO on the extracted wires. On these estimates the
+# port inputs read up to 30 ps less hold than on the extracted layout, and
+# hold repair here padded them by as much.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $flow_dir/reports/placement_global_route.rpt
 global_route -end_incremental -verbose -congestion_report_file $flow_dir/reports/congestion_repair.rpt

@@ -10,10 +10,7 @@ load_stage final $corner
 # to every arc. The chip's own drivers take its place at integration.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-read_spef $flow_dir/final.spef
+read_constraints_after_tree [list read_spef $flow_dir/final.spef]
 
 set name [string tolower $corner]
 write_timing_model -library_name ${design}_$name -cell_name $design $handoff_dir/${design}_$name.lib

@@ -7,15 +7,13 @@ set mode [file rootname [file tail $::env(REPORT_SDC)]]
 set name ${stage}_${mode}_[string tolower $corner]
 
 load_stage $stage $corner
-set ::clock_tree_built 1
-read_sdc $::env(REPORT_SDC)
-set_propagated_clock [all_clocks]
 set_wire_model
 if {[info exists ::env(REPORT_SPEF)]} {
-    read_spef $::env(REPORT_SPEF)
+    set annotate [list read_spef $::env(REPORT_SPEF)]
 } else {
-    estimate_parasitics -placement
+    set annotate {estimate_parasitics -placement}
 }
+read_constraints_after_tree $annotate $::env(REPORT_SDC)
 
 set lines [lmap line [slack_figures] {regsub {^default} $line "$mode $corner"}]
 foreach kind {slew capacitance fanout} {
