@@ -205,8 +205,7 @@ foreach entry $macro_clocks {
     lassign $entry iterm net
     $iterm connect $net
 }
-read_modes_after_tree
-estimate_parasitics -placement
+read_modes_after_tree {estimate_parasitics -placement}
 
 # MACRO CLOCK LATENCY
 # The builder times each macro's gate as a register pin, so the macro gets
@@ -277,11 +276,12 @@ puts [exec cat $flow_dir/reports/macro_clocks.rpt]
 
 # SCAN ORDER
 # A shift path between registers on different leaves of the tree pays the
-# derates on their separate clock paths, and placement order left almost
-# every neighbour so. Each chain keeps its flops, its first and its last,
-# and takes the rest leaf by leaf, the leaves in the order that the chain
-# first met them, so it still runs along its band. Ordering the leaves by
-# the tree instead saved another 900 hold buffers for 30 mm more wire.
+# derates on their separate clock paths, and every scan hold buffer of the
+# band order sat at such a change of leaf. The clk chains are therefore cut
+# again from the tree: its leaves are walked depth first, nearest branch
+# first, so that neighbouring leaves share all but their last levels, and
+# the walk is cut into chains of equal length at leaf boundaries. Within a
+# leaf the flops go nearest first. The hclk chain keeps its order.
 proc chain_next {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SI"} {
@@ -306,54 +306,264 @@ proc link_length {order} {
     return $length
 }
 
-set listing [open $flow_dir/scan_chains_clock_tree.tsv w]
-puts $listing "chain\tposition\tinstance"
-set moved 0
-set length_before 0
-set length_after 0
-set leaf_changes_before 0
-set leaf_changes_after 0
-for {set chain 0} {$chain < $scan_chains_main + $scan_chains_fabric} {incr chain} {
+proc leaf_changes {order} {
+    set changes 0
+    foreach first [lrange $order 0 end-1] second [lrange $order 1 end] {
+        if {[[$first findITerm CLK] getNet] ne [[$second findITerm CLK] getNet]} {
+            incr changes
+        }
+    }
+    return $changes
+}
+
+proc location {inst} {
+    set box [$inst getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+proc distance {first second} {
+    lassign $first x0 y0
+    lassign $second x1 y1
+    return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+# Nearest first from the cursor, which moves along
+proc nearest_first {insts cursor_name} {
+    upvar $cursor_name cursor
     set order {}
-    set flop [chain_next [[[block] findBTerm "$scan_in_port\[$chain\]"] getNet]]
+    while {[llength $insts] > 0} {
+        set best 0
+        set best_distance ""
+        set index 0
+        foreach inst $insts {
+            set gap [distance $cursor [location $inst]]
+            if {$best_distance eq "" || $gap < $best_distance} {
+                set best $index
+                set best_distance $gap
+            }
+            incr index
+        }
+        set inst [lindex $insts $best]
+        lappend order $inst
+        set insts [lreplace $insts $best $best]
+        set cursor [location $inst]
+    }
+    return $order
+}
+
+# The leaves below a clock net, each a list of its flops in chain order
+proc tree_leaves {net cursor_name} {
+    upvar $cursor_name cursor
+    set flops {}
+    set branches {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDF* $master] && $pin eq "CLK"} {
+            lappend flops $inst
+        } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+            lappend branches $inst [[$inst findITerm GCLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+            lappend branches $inst [[$inst findITerm Y] getNet]
+        }
+    }
+    set leaves {}
+    if {[llength $flops] > 0} {
+        lappend leaves [nearest_first $flops cursor]
+    }
+    while {[llength $branches] > 0} {
+        set best 0
+        set best_distance ""
+        foreach {driver branch} $branches {
+            set gap [distance $cursor [location $driver]]
+            if {$best_distance eq "" || $gap < $best_distance} {
+                set best_distance $gap
+                set best [lsearch -exact $branches $driver]
+            }
+        }
+        set branch [lindex $branches [expr {$best + 1}]]
+        set branches [lreplace $branches $best [expr {$best + 1}]]
+        lappend leaves {*}[tree_leaves $branch cursor]
+    }
+    return $leaves
+}
+
+# Present chains, each from its scan_in port: the net that feeds the first
+# flop and the flops in order
+set old_chains {}
+for {set chain 0} {$chain < $scan_chains_main + $scan_chains_fabric} {incr chain} {
+    set head [[[block] findBTerm "$scan_in_port\[$chain\]"] getNet]
+    set flop [chain_next $head]
+    if {$flop eq ""} {
+        fail "scan chain $chain has no flop after its scan_in port"
+    }
+    set head [[$flop findITerm SI] getNet]
+    set order {}
     while {$flop ne "" && [llength $order] < 100000} {
         lappend order $flop
         set flop [chain_next [[$flop findITerm QN] getNet]]
     }
-    set groups {}
-    foreach flop [lrange $order 1 end-1] {
-        dict lappend groups [[$flop findITerm CLK] getNet] $flop
-    }
-    set new_order [list [lindex $order 0]]
-    dict for {leaf flops} $groups {
-        lappend new_order {*}$flops
-    }
-    lappend new_order [lindex $order end]
-    foreach previous [lrange $new_order 0 end-1] flop [lrange $new_order 1 end] {
-        set shift_in [$flop findITerm SI]
-        set source [[$previous findITerm QN] getNet]
-        if {[$shift_in getNet] ne $source} {
-            $shift_in disconnect
-            $shift_in connect $source
-            incr moved
+    dict set old_chains $chain [list head $head order $order]
+}
+
+# The connection that carries a chain's last flop out to its scan_out port:
+# the port itself or the first buffer in front of it
+proc port_feed {net port} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+            return $bterm
         }
     }
-    foreach list [list $order $new_order] name {before after} {
-        incr length_$name [link_length $list]
-        foreach first [lrange $list 0 end-1] second [lrange $list 1 end] {
-            if {[[$first findITerm CLK] getNet] ne [[$second findITerm CLK] getNet]} {
-                incr leaf_changes_$name
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+            if {[port_feed [[$inst findITerm Y] getNet] $port] ne ""} {
+                return $iterm
             }
         }
     }
-    set position 0
-    foreach flop $new_order {
-        puts $listing "$chain\t[incr position]\t[$flop getName]"
+    return ""
+}
+
+set main_flops {}
+set main_ports {}
+set length_before 0
+set leaf_changes_before 0
+dict for {chain entry} $old_chains {
+    set order [dict get $entry order]
+    incr length_before [link_length $order]
+    incr leaf_changes_before [leaf_changes $order]
+    set feed [port_feed [[[lindex $order end] findITerm QN] getNet] "$scan_out_port\[$chain\]"]
+    if {$feed eq ""} {
+        fail "no path from the last flop of scan chain $chain to its scan_out port"
+    }
+    dict set old_chains $chain feed $feed
+    if {$chain != $fabric_chain} {
+        lappend main_flops {*}$order
+        lappend main_ports [list [port_y "$scan_in_port\[$chain\]"] $chain]
     }
 }
+
+# Tree walk from the west end of the south edge
+set die [[block] getDieArea]
+set cursor [list [$die xMin] [$die yMin]]
+set leaves [tree_leaves [[[block] findBTerm $main_clock_port] getNet] cursor]
+set walked [concat {*}$leaves]
+if {[lsort $walked] ne [lsort $main_flops]} {
+    fail "the clk tree reaches [llength $walked] scan flops and the clk chains hold [llength $main_flops]"
+}
+
+# Cuts at the leaf boundaries nearest to equal shares
+set count [llength $walked]
+set chains_walked {}
+set current {}
+set band 1
+foreach leaf $leaves {
+    set target [expr {$band * $count / double($scan_chains_main)}]
+    set done [expr {[llength $chains_walked] == 0 ? 0 : [llength [concat {*}$chains_walked]]}]
+    set filled [expr {$done + [llength $current]}]
+    if {$band < $scan_chains_main && [llength $current] > 0 \
+            && abs($filled - $target) <= abs($filled + [llength $leaf] - $target)} {
+        lappend chains_walked $current
+        set current {}
+        incr band
+    }
+    lappend current {*}$leaf
+}
+lappend chains_walked $current
+if {[llength $chains_walked] != $scan_chains_main} {
+    fail "the tree walk gave [llength $chains_walked] clk chains, not $scan_chains_main"
+}
+
+# Ports by height, chains by the height of their flops' centre
+set ranked {}
+set index 0
+foreach order $chains_walked {
+    set sum 0.0
+    foreach flop $order {
+        set sum [expr {$sum + [lindex [location $flop] 1]}]
+    }
+    lappend ranked [list [expr {$sum / [llength $order]}] $index]
+    incr index
+}
+set new_chains [list $fabric_chain [dict get $old_chains $fabric_chain order]]
+foreach chain_rank [lsort -real -index 0 $ranked] port_rank [lsort -integer -index 0 $main_ports] {
+    lappend new_chains [lindex $port_rank 1] [lindex $chains_walked [lindex $chain_rank 1]]
+}
+
+# STITCH AGAIN
+# No chain may end on a synchronizer's first stage: such a flop goes one
+# place earlier.
+set old_sources {}
+set length_after 0
+set leaf_changes_after 0
+set report [open $flow_dir/reports/scan_chains_clock_tree.rpt w]
+set listing [open $flow_dir/scan_chains_clock_tree.tsv w]
+puts $listing "chain\tposition\tinstance"
+foreach {chain order} $new_chains {
+    set last [expr {[llength $order] - 1}]
+    while {$last > 0 && [regexp $synchronizer_first_stage [[lindex $order $last] getName]]} {
+        set order [lreplace $order [expr {$last - 1}] $last [lindex $order $last] [lindex $order [expr {$last - 1}]]]
+        incr last -1
+    }
+    if {[regexp $synchronizer_first_stage [[lindex $order end] getName]]} {
+        fail "chain $chain can only end on a synchronizer's first stage"
+    }
+    set source [dict get $old_chains $chain head]
+    set position 0
+    foreach flop $order {
+        set shift_in [$flop findITerm SI]
+        if {[$shift_in getNet] ne $source} {
+            lappend old_sources [$shift_in getNet]
+            $shift_in disconnect
+            $shift_in connect $source
+        }
+        set source [[$flop findITerm QN] getNet]
+        puts $listing "$chain\t[incr position]\t[$flop getName]"
+    }
+    set feed [dict get $old_chains $chain feed]
+    if {[$feed getNet] ne $source} {
+        lappend old_sources [$feed getNet]
+        $feed disconnect
+        $feed connect $source
+    }
+    incr length_after [link_length $order]
+    incr leaf_changes_after [leaf_changes $order]
+    puts $report [format "chain %2d  %-5s %6d flops  first %s  last %s" $chain \
+        [expr {$chain == $fabric_chain ? $fabric_clock_port : $main_clock_port}] [llength $order] \
+        [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
 close $listing
-puts [format "scan order: %d shift inputs moved, leaf changes %d -> %d, chain wire %.0f -> %.0f um" \
-    $moved $leaf_changes_before $leaf_changes_after [microns $length_before] [microns $length_after]]
+close $report
+
+# Buffers that fed only old shift inputs now drive nothing
+set removed 0
+foreach net [lsort -unique $old_sources] {
+    while {[llength [$net getBTerms]] == 0 && [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            break
+        }
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        set net $input
+    }
+}
+puts [exec cat $flow_dir/reports/scan_chains_clock_tree.rpt]
+puts [format "scan order: %d leaves, leaf changes %d -> %d, chain wire %.0f -> %.0f um, %d idle buffers removed" \
+    [llength $leaves] $leaf_changes_before $leaf_changes_after [microns $length_before] [microns $length_after] $removed]
+global_connect
 estimate_parasitics -placement
 
 # REPAIR

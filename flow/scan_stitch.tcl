@@ -20,11 +20,6 @@ foreach domain [dict keys $flops] {
 # flops are cut into bands of equal count from south to north, and each band
 # is walked east along its lower half and back west along its upper half. The
 # fabric clock's flops make one chain of their own.
-proc port_y {name} {
-    set box [[lindex [[[block] findBTerm $name] getBPins] 0] getBBox]
-    return [$box yCenter]
-}
-
 proc walk {insts} {
     set by_y {}
     foreach inst $insts {
