@@ -100,3 +100,71 @@ reason = "Gray-coded frame count, one two-stage synchronizer a bit on hclk"
 # built grid by make power-sources.
 [power]
 workload = "test=workload"
+
+# HAND-OFF VIEWS
+# The committed views of handoff/ equal the ones that make handoff builds from this checkout.
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/handoff/*.sdc"
+
+# FAULTS
+# Each of the project's own checks is run once more on a damaged copy of what it reads, and must fail.
+[[fault]]
+name = "bitslice_site_moved"
+build = "python3 tests/faults/move_bitslice_site.py build/flow/bitslice_sites.tsv"
+command = "make check-bitslice-routed"
+says = "registers off their sites"
+needs = ["build/flow/final.odb", "build/flow/bitslice_sites.tsv"]
+release = true
+
+[[fault]]
+name = "slvt_share_over_limit"
+build = "python3 tests/faults/swap_to_slvt.py build/flow/final.def"
+command = "make check-vt-final"
+says = "above the 25% limit"
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "pin_on_wrong_edge"
+build = "make damage-db DAMAGE_DB=build/flow/8_resize.odb DAMAGE_SCRIPT=tests/faults/move_pin.tcl"
+command = "make check-floorplan-built"
+says = "so_valid is on the west edge"
+needs = ["build/flow/8_resize.odb"]
+release = true
+
+[[fault]]
+name = "feed_point_dropped"
+build = "python3 tests/faults/drop_feed_point.py build/flow/power_sources.toml"
+command = "make check-power-sources"
+says = "FAIL power sources"
+needs = ["build/flow/power_sources.toml"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/cut_scan_chain.py build/flow/final.v"
+command = "make scan-shift-final"
+says = "FAIL"
+needs = ["build/flow/final.v", "build/flow/scan_chains_clock_tree.tsv", "build/flow/reports/scan_chains_clock_tree.rpt"]
+release = true
+
+[[fault]]
+patch = "tests/faults/clock_gate_reset.patch"
+build = "make synth"
+command = "make reset-x-netlist"
+says = "FAIL"
+release = true
+
+[[fault]]
+name = "port_arc_over_budget"
+build = "python3 tests/faults/slow_port_arc.py build/handoff/vdcm_decoder_ss.lib"
+command = "make check-port-budgets"
+says = "misses its 450 ps budget"
+needs = ["build/handoff/vdcm_decoder_ss.lib", "build/handoff/vdcm_decoder_ff.lib"]
