@@ -170,6 +170,17 @@ $(FLOW)/reports/final_%.done: $(FLOW)/final.odb $(FLOW)/final.spef flow/report_t
 	    $(PNR) flow/report_timing.tcl > $(FLOW)/logs/final_$*.log 2>&1 || { tail -n 20 $(FLOW)/logs/final_$*.log; exit 1; }
 	@touch $@
 
+# SIZE AND HOLD CELLS
+# The final layout's cells, area and registers by unit, and its hold cells
+# by the ends of the worst hold path through each.
+$(FLOW)/reports/units.rpt: $(FLOW)/final.odb scripts/report_units.tcl
+	REPORT_DB=$(FLOW_DIR)/final.odb REPORT_FILE=$(abspath $@) \
+	    $(PNR) scripts/report_units.tcl > $(FLOW)/logs/units.log 2>&1 || { tail -n 20 $(FLOW)/logs/units.log; exit 1; }
+
+$(FLOW)/reports/hold_cells_final.rpt: $(FLOW)/final.odb $(FLOW)/final.spef scripts/report_hold_buffers.tcl $(SDC) $(FLOW_SHIFT_SDC)
+	REPORT_STAGE=final REPORT_SPEF=$(FLOW_DIR)/final.spef REPORT_FILE=$(abspath $@) \
+	    $(PNR) scripts/report_hold_buffers.tcl > $(FLOW)/logs/hold_cells.log 2>&1 || { tail -n 20 $(FLOW)/logs/hold_cells.log; exit 1; }
+
 # HAND-OFF VIEWS
 # What a chip team integrates from: an abstract LEF, a Liberty timing model
 # at SS, TT and FF (one corner a session) and the SDC of each mode. Each view
@@ -269,7 +280,8 @@ fill: $(FLOW)/13_fill.odb
 eco: $(FLOW)/14_eco.odb
 gds: $(FLOW)/final.gds
 bitslice-check-routed: $(FLOW)/bitslice_routed.check
-final: $(FLOW)/final.odb $(FLOW)/final.gds $(FINAL_REPORTS) $(FLOW)/routed_small.png $(FLOW)/bitslice_routed.check
+final: $(FLOW)/final.odb $(FLOW)/final.gds $(FINAL_REPORTS) $(FLOW)/routed_small.png $(FLOW)/bitslice_routed.check \
+    $(FLOW)/reports/units.rpt $(FLOW)/reports/hold_cells_final.rpt
 FORCE:
 
 # SIGN-OFF
