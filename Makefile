@@ -21,10 +21,12 @@ COMMON := flow/common.tcl flow/config.tcl
 
 # CONTENT STAMPS
 # A stage reruns when the sha256 of its inputs changes, never for a date
-# alone: the sums file is rewritten only when its text differs.
+# alone: the sums file is rewritten only when its text differs. It holds
+# the hashes without the file names, so a build folder of another name
+# reuses the stages.
 $(FLOW)/%.sums: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@sha256sum $(filter-out FORCE,$^) | cut -d ' ' -f 1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Runs one stage script and keeps its log beside the databases
