@@ -103,8 +103,11 @@ in request order, each request's beats one after another, with
 ``fm_rsp_last`` on the last. The block counts the beats of each request
 itself, so it does not read ``fm_rsp_last``. Requests are of 4 beats, the
 last of a slice shorter, and at most one is issued every third cycle. At
-most 8 beats a decoder are outstanding, so sustained scanout at 12 bpp
-needs a round trip ``R`` of no more than about 80 cycles. A word address
+most 8 beats a decoder are outstanding: a decoder never has more than 8
+beats requested and not yet returned on ``fm_rsp_``, because the block
+counts a beat until it has left the decoder's staging FIFO. Sustained
+scanout at 12 bpp therefore needs a round trip ``R`` of no more than about
+80 cycles. A word address
 wraps modulo 2^25.
 
 Re-encoder jobs
@@ -225,12 +228,18 @@ next frame and its configuration are committed only after that beat, so
 frames are separated by the start latency ``L`` (see Re-encoder jobs). A re-encoder job started while a frame is in flight, from the
 frame's start to its last beat on ``so_``, uses that frame's
 configuration. One started while no frame is in flight uses the latest
-configuration that the decode domain holds. A write reaches the decode domain within 24 ``hclk``
+configuration that the decode domain holds. So a job accepted from the
+cycle of a frame's last beat until the next ``so_frame_start`` uses the
+configuration of the frame before or of the frame after, the same one for
+all its beats and for its rewrite. A write reaches the decode domain within 24 ``hclk``
 cycles. ``STATUS``, ``ERRORS`` and ``FRAME_COUNT`` are seen through
 synchronizers, up to 4 ``hclk`` cycles after the decode domain changes
 them. ``ERRORS`` bits with a clear in flight read 0, so a clear shows at
 once. An error found in the same cycle as its clear stays set.
-``STATUS.busy`` is also high while any decoder still holds work.
+``STATUS.busy`` is also high while any decoder still holds work. A read
+sees a pending rewrite as busy from 5 ``hclk`` cycles after the job's first
+beat on ``re_px_`` (the synchronizer and the read's own cycle) until its
+slice's last word has left on ``pt_out_``.
 ``FRAME_COUNT`` crosses in Gray code, so a read while it changes gives the
 old or the new count.
 

@@ -220,6 +220,62 @@ def reads_past_fill(memory, geometry, row, col, block, component):
     return False
 
 
+def stepped_mask(memory, geometry, row, col, component):
+    """Error bits of the first error block's component, and the step of its first error, as the
+    parser checks it step by step (a width with the group's first value, then one value a step) but
+    going on past that error. A failed step takes no bits, and a value step keeps the width of the
+    last group that passed."""
+    words = vm.slice_mux_words(memory, geometry, row, col)
+    result = vm.decode_slice(words, geometry, row, col)
+    record = next(record for record in result.records if record.error)
+    stream = vm.Substream()
+    stream.words = [word for word, k in zip(words, result.order) if k == component + 1]
+    stream.position = sum(earlier.used[component + 1] for earlier in result.records[:record.index])
+    limit = stream.position + record.fills[component + 1]
+    mask = 0
+    first_step = None
+    group_width = 0
+    for step in range(16):
+        left = limit - stream.position
+        error = 0
+        if step % 4:
+            if left < group_width:
+                error = vm.ERROR_UNDERFLOW
+            else:
+                stream.position += group_width
+        elif left < 4:
+            error = vm.ERROR_UNDERFLOW
+        else:
+            width = stream.read(4, limit)
+            stream.position -= 4
+            if width >= 10:
+                error = vm.ERROR_OVERFLOW
+            elif left < 4 + width:
+                error = vm.ERROR_UNDERFLOW
+            else:
+                stream.position += 4 + width
+                group_width = width
+        if error and first_step is None:
+            first_step = step
+        mask |= error
+    return mask, first_step
+
+
+def assembled_image(geometry, sources):
+    """A screen image whose slices come from other screen images: sources maps a slice (row,
+    column) to (seed, row, column) of the slice copied there."""
+    image = [[None] * geometry.panel_width for _ in range(geometry.panel_height)]
+    screens = {}
+    for (row, col), (seed, source_row, source_col) in sources.items():
+        if seed not in screens:
+            screens[seed] = screen_image(geometry.panel_width, geometry.panel_height, seed)
+        for y in range(geometry.height):
+            line = screens[seed][source_row * geometry.height + y]
+            image[row * geometry.height + y][col * geometry.width:(col + 1) * geometry.width] = \
+                line[source_col * geometry.width:(source_col + 1) * geometry.width]
+    return image
+
+
 def make(folder, name, geometry, image, target=SCREEN_TARGET, corruption=None, expected_mask=0):
     memory, encoders = ve.encode_frame(geometry, image, target, corruption)
     beats = ve.expected_beats(geometry, encoders)
@@ -362,6 +418,31 @@ def main():
         if not reads_past_fill(memory, tight, 0, 1, last, 1):
             raise SystemExit('err_width_luma: Co of slice (0, 1) block %d has room to read on past the '
                              'invalid width' % last)
+
+    # Co underflows in seven slices, from the first group's values to the third's. A Co parser that
+    # went on checking after its first error would read a width of 10 or more there, and flag an
+    # overflow that the case does not expect. The slices were picked from screen images for that.
+    if wanted('err_co'):
+        picked = {(0, 0): (102, 1, 2, 11), (0, 1): (105, 1, 2, 8), (0, 2): (106, 0, 0, 13),
+                  (0, 3): (110, 1, 0, 14), (1, 0): (103, 0, 2, 15), (1, 1): (127, 0, 3, 7),
+                  (1, 2): (129, 1, 1, 14), (1, 3): (25, 1, 3, None)}
+        image = assembled_image(tight, {where: source[:3] for where, source in picked.items()})
+        corruptions = [dict(slice=where, kind='underflow', block=source[3])
+                       for where, source in picked.items() if source[3] is not None]
+        _, _, _, memory, slices = make(args.out, 'err_co', tight, image, SCREEN_TARGET, corruptions,
+                                       vm.ERROR_UNDERFLOW)
+        errors = error_blocks(slices)
+        for corruption in corruptions:
+            row, col = corruption['slice']
+            record = errors.get((row, col))
+            mask, first_step = stepped_mask(memory, tight, row, col, 1)
+            if (record is None or record.error != vm.ERROR_UNDERFLOW or not first_step
+                    or mask != vm.ERROR_UNDERFLOW | vm.ERROR_OVERFLOW):
+                raise SystemExit('err_co: slice (%d, %d) does not end in a Co underflow after the first '
+                                 'step that a parser going on past it would also flag as an overflow'
+                                 % (row, col))
+            print('  Co of slice r %d c %d underflows at step %d of block %d' % (
+                row, col, first_step, record.index))
 
     if wanted('large'):
         geometry = vm.Geometry(2048, 48, 48, 192)

@@ -31,6 +31,11 @@ module vdcm_decoder_tb;
     localparam int STALL_MIN           = 200;        // cycles so_ready is held low for each of them
     localparam int STALL_MAX           = 400;
     localparam int BURST_LATENCY       = 1;          // fixed frame-memory latency of the back-to-back burst step
+    localparam int OUTSTANDING_LIMIT   = 8;          // beats a decoder may have requested and not yet received
+    localparam int BOUNDARY_CHANGES    = 3;          // layout changes with a job taken between the two frames
+    localparam int BOUNDARY_DELAY_MAX  = 200;        // cycles from a frame's last beat to such a request
+    localparam int BUSY_REWRITE_DELAY  = 400;        // cycles from a job's last beat to its rewrite in the busy step
+    localparam int BUSY_PENDING_READS  = 40;         // STATUS reads that the step must judge with only the rewrite pending
 
     localparam logic [11:0] CONTROL        = 12'h000;
     localparam logic [11:0] STATUS         = 12'h004;
@@ -292,6 +297,22 @@ module vdcm_decoder_tb;
     longint other_end_word = 0;
     int other_stride = 0;
 
+    // Geometry, base and pixels that a re-encoder job can be judged against. A job taken between
+    // a frame that moved scanout to the second image and the next frame's first beat may use the
+    // configuration of either frame, so the layout before the move is kept too.
+    typedef struct packed {
+        logic [31:0] width;           // W
+        logic [31:0] height;          // H
+        logic [31:0] beats;           // of a job
+        logic [31:0] frame_beats;
+        logic [31:0] base;
+        logic [31:0] stride;
+    } job_layout_t;
+
+    job_layout_t  previous_layout;
+    logic [95:0]  previous_expected [0:MAX_FRAME_BEATS-1];
+    bit boundary_layouts = 1'b0;        // a job taken now may use the layout before the move
+
     function automatic void derive_geometry();
         int blocks;
         slice_width = panel_width / 4;
@@ -306,13 +327,24 @@ module vdcm_decoder_tb;
         frame_end_word = frame_first_word + 2 * longint'(slice_stride) * 4 * slice_rows;
     endfunction
 
+    function automatic job_layout_t current_layout();
+        job_layout_t layout;
+        layout.width = 32'(slice_width);
+        layout.height = 32'(slice_height);
+        layout.beats = 32'(job_beats);
+        layout.frame_beats = 32'(frame_beats);
+        layout.base = 32'(frame_base);
+        layout.stride = 32'(slice_stride);
+        return layout;
+    endfunction
+
     // Frame beat of beat k of slice (row, column), in block order
-    function automatic int job_frame_beat(input int row, input int column, input int k);
+    function automatic int job_frame_beat(input job_layout_t layout, input int row, input int column, input int k);
         int block = k / 4;
-        int block_columns = slice_width / 8;
+        int block_columns = int'(layout.width) / 8;
         int block_y = block / block_columns;
         int block_x = block % block_columns;
-        return ((row * (slice_height / 2) + block_y) * block_columns + block_x) * 16 + column * 4 + (k % 4);
+        return ((row * (int'(layout.height) / 2) + block_y) * block_columns + block_x) * 16 + column * 4 + (k % 4);
     endfunction
 
     function automatic bit file_exists(input string path);
@@ -323,12 +355,17 @@ module vdcm_decoder_tb;
         return 1'b1;
     endfunction
 
-    // The last word of each image is preset to a marker that a short file leaves in place
-    task automatic load_case(input string name);
+    // The last word of each image is preset to a marker that a short file leaves in place. A second
+    // image goes to its own arrays and leaves the bench's geometry and slice versions alone.
+    task automatic load_case(input string name, input bit second = 1'b0);
         string config_path = {case_dir, "/", name, ".cfg"};
         string memory_path = {case_dir, "/", name, ".mem"};
         string expected_path = {case_dir, "/", name, ".exp"};
         logic [127:0] marker = {4{32'hD0D0_CAFE}};
+        logic [31:0] values [0:7];
+        int words;
+        int beats;
+        bit short_file;
 
         if (!file_exists(config_path) || !file_exists(memory_path) || !file_exists(expected_path)) begin
             report_error($sformatf("case %s: missing %s, %s or %s", name, config_path, memory_path, expected_path));
@@ -336,41 +373,59 @@ module vdcm_decoder_tb;
         end
 
         for (int i = 0; i < 8; i++)
-            case_config[i] = 32'hFFFF_FFFF;
-        $readmemh(config_path, case_config);
-        if (case_config[7] == 32'hFFFF_FFFF || case_config[7] == 0 || case_config[7] > MEMORY_WORDS
-                || case_config[6] == 0 || case_config[6] > MAX_FRAME_BEATS) begin
-            report_error($sformatf("case %s: configuration unreadable or too large for the bench (beats %0d, words %0d)",
-                                   name, case_config[6], case_config[7]));
+            values[i] = 32'hFFFF_FFFF;
+        $readmemh(config_path, values);
+        if (values[7] == 32'hFFFF_FFFF || values[7] == 0 || values[7] > (second ? SECOND_WORDS : MEMORY_WORDS)
+                || values[6] == 0 || values[6] > (second ? SECOND_BEATS : MAX_FRAME_BEATS)) begin
+            report_error($sformatf("case %s: configuration unreadable or too large for %s (beats %0d, words %0d)",
+                                   name, second ? string'("a second image") : string'("the bench"), values[6], values[7]));
             finish_run();
         end
+        words = int'(values[7]);
+        beats = int'(values[6]);
 
-        panel_width = case_config[0];
-        panel_height = case_config[1];
-        slice_height = case_config[2];
-        bits_per_pixel = case_config[3];
-        frame_base = case_config[4];
-        expected_error_mask = case_config[5];
-        case_words = case_config[7];
-        derive_geometry();
-        if (case_config[6] != frame_beats) begin
-            report_error($sformatf("case %s: %0d beats a frame listed, %0d x %0d pixels give %0d",
-                                   name, case_config[6], panel_width, panel_height, frame_beats));
-            finish_run();
+        if (second) begin
+            second_config = values;
+            second_memory[words - 1] = marker;
+            second_expected[beats - 1] = marker[95:0];
+            $readmemh(memory_path, second_memory, 0, words - 1);
+            $readmemh(expected_path, second_expected, 0, beats - 1);
+            short_file = second_memory[words - 1] === marker || second_expected[beats - 1] === marker[95:0];
+        end else begin
+            case_config = values;
+            panel_width = case_config[0];
+            panel_height = case_config[1];
+            slice_height = case_config[2];
+            bits_per_pixel = case_config[3];
+            frame_base = case_config[4];
+            expected_error_mask = case_config[5];
+            case_words = words;
+            derive_geometry();
+            if (values[6] != frame_beats) begin
+                report_error($sformatf("case %s: %0d beats a frame listed, %0d x %0d pixels give %0d",
+                                       name, values[6], panel_width, panel_height, frame_beats));
+                finish_run();
+            end
+            if (frame_end_word > case_words)
+                note($sformatf("case %s: the image ends at word %0d, before the frame's last slice word %0d",
+                               name, case_words, frame_end_word));
+            frame_memory[words - 1] = marker;
+            expected_beats[frame_beats - 1] = marker[95:0];
+            $readmemh(memory_path, frame_memory, 0, words - 1);
+            $readmemh(expected_path, expected_beats, 0, frame_beats - 1);
+            short_file = frame_memory[words - 1] === marker || expected_beats[frame_beats - 1] === marker[95:0];
         end
-        if (frame_end_word > case_words)
-            note($sformatf("case %s: the image ends at word %0d, before the frame's last slice word %0d",
-                           name, case_words, frame_end_word));
-
-        frame_memory[case_words - 1] = marker;
-        expected_beats[frame_beats - 1] = marker[95:0];
-        $readmemh(memory_path, frame_memory, 0, case_words - 1);
-        $readmemh(expected_path, expected_beats, 0, frame_beats - 1);
-        if (frame_memory[case_words - 1] === marker || expected_beats[frame_beats - 1] === marker[95:0]) begin
+        if (short_file) begin
             report_error($sformatf("case %s: %s or %s is shorter than its configuration says", name, memory_path, expected_path));
             finish_run();
         end
 
+        if (second) begin
+            note($sformatf("second image %s: %0d x %0d, slice height %0d, %0d/16 bpp, base %0d, %0d beats",
+                           name, second_config[0], second_config[1], second_config[2], second_config[3],
+                           second_config[4], beats));
+            return;
+        end
         fetch_continuation.delete();
         for (int i = 0; i < VERSIONED_SLICES; i++) begin
             memory_version[i] = 1'b0;
@@ -385,44 +440,9 @@ module vdcm_decoder_tb;
                        expected_error_mask, frame_beats, slice_stride));
     endtask
 
-    task automatic load_second_case(input string name);
-        string config_path = {case_dir, "/", name, ".cfg"};
-        string memory_path = {case_dir, "/", name, ".mem"};
-        string expected_path = {case_dir, "/", name, ".exp"};
-        logic [127:0] marker = {4{32'hD0D0_CAFE}};
-        int words;
-        int beats;
-
-        if (!file_exists(config_path) || !file_exists(memory_path) || !file_exists(expected_path)) begin
-            report_error($sformatf("case %s: missing %s, %s or %s", name, config_path, memory_path, expected_path));
-            finish_run();
-        end
-        for (int i = 0; i < 8; i++)
-            second_config[i] = 32'hFFFF_FFFF;
-        $readmemh(config_path, second_config);
-        words = second_config[7];
-        beats = second_config[6];
-        if (second_config[7] == 32'hFFFF_FFFF || words <= 0 || words > SECOND_WORDS || beats <= 0 || beats > SECOND_BEATS) begin
-            report_error($sformatf("case %s: configuration unreadable or too large for a second image (beats %0d, words %0d)",
-                                   name, beats, words));
-            finish_run();
-        end
-        second_memory[words - 1] = marker;
-        second_expected[beats - 1] = marker[95:0];
-        $readmemh(memory_path, second_memory, 0, words - 1);
-        $readmemh(expected_path, second_expected, 0, beats - 1);
-        if (second_memory[words - 1] === marker || second_expected[beats - 1] === marker[95:0]) begin
-            report_error($sformatf("case %s: %s or %s is shorter than its configuration says", name, memory_path, expected_path));
-            finish_run();
-        end
-        note($sformatf("second image %s: %0d x %0d, slice height %0d, %0d/16 bpp, base %0d, %0d beats",
-                       name, second_config[0], second_config[1], second_config[2], second_config[3],
-                       second_config[4], beats));
-    endtask
-
     // Rewrites then swap each slice between the case and its second version
     task automatic use_second_versions(input string name);
-        load_second_case(name);
+        load_case(name, 1'b1);
         for (int i = 0; i < 5; i++)
             if (second_config[i] != case_config[i]) begin
                 report_error($sformatf("case %s: geometry word %0d is %0d, the first version has %0d",
@@ -442,7 +462,7 @@ module vdcm_decoder_tb;
         longint first_word;
         longint end_word;
         int stride;
-        load_second_case(name);
+        load_case(name, 1'b1);
         stride = (((second_config[0] / 4) / 8) * (second_config[2] / 2) * second_config[3] + 255) / 256;
         first_word = 2 * longint'(second_config[4]);
         end_word = first_word + 8 * longint'(stride) * (second_config[1] / second_config[2]);
@@ -459,6 +479,9 @@ module vdcm_decoder_tb;
 
     // Scanout moves to the second image at the end of the frame in flight
     function automatic void switch_layout();
+        previous_layout = current_layout();
+        for (int i = 0; i < frame_beats; i++)
+            previous_expected[i] = expected_beats[i];
         other_layout = 1'b1;
         other_first_word = frame_first_word;
         other_end_word = frame_end_word;
@@ -539,6 +562,8 @@ module vdcm_decoder_tb;
     longint last_beat_cycle = -10;
     int beat_run = 0;                   // response beats in consecutive cycles
     int beat_run_longest = 0;
+    int outstanding_beats [0:3];        // requested and not yet returned, by decoder
+    int outstanding_peak [0:3];
 
     // SCANOUT SINK STATE
     int so_ready_percent = 100;
@@ -597,6 +622,12 @@ module vdcm_decoder_tb;
     int re_px_ready_low_remaining = 0;
     int least_wait_margin = 1 << 30;
     bit job_version = 1'b0;           // version of the job's slice in frame memory
+    job_layout_t job_layouts [0:1];   // the layout at acceptance, and the previous frame's
+    logic [1:0] job_choices = 2'b01;  // layouts that every beat so far has matched
+    longint job_first_cycle = -1;     // first beat offered
+    bit job_between_layouts = 1'b0;   // taken while either frame's layout applies
+    int boundary_jobs = 0;            // jobs that could use either frame's configuration
+    int boundary_previous_jobs = 0;   // and used the previous frame's
 
     // REWRITE STATE
     // A job's slice is pending from the job's acceptance until the last word of its rewrite
@@ -795,6 +826,16 @@ module vdcm_decoder_tb;
                                        cycle - longint'(rewrites[i].done_cycle), rewrites[i].written, rewrites[i].words));
         end
 
+        // Every beat counts from its request's acceptance until it is on the response bus
+        if (slice >= 0) begin
+            outstanding_beats[slice % 4] += beats;
+            if (outstanding_beats[slice % 4] > outstanding_peak[slice % 4])
+                outstanding_peak[slice % 4] = outstanding_beats[slice % 4];
+            if (outstanding_beats[slice % 4] > OUTSTANDING_LIMIT)
+                report_error($sformatf("fm request %0d+%0d leaves decoder %0d with %0d beats outstanding, at most %0d",
+                                       address, beats, slice % 4, outstanding_beats[slice % 4], OUTSTANDING_LIMIT));
+        end
+
         trace($sformatf("fm request %0d+%0d, slice %0d", address, beats, slice));
         request.address = 32'(address);
         request.beats = 32'(beats);
@@ -895,6 +936,8 @@ module vdcm_decoder_tb;
                 if (beat_run > beat_run_longest)
                     beat_run_longest = beat_run;
                 last_beat_cycle = cycle;
+                if (int'(head.slice) >= 0)
+                    outstanding_beats[int'(head.slice) % 4]--;
                 fetch_beat++;
                 if (fetch_beat == int'(head.beats)) begin
                     last_response_end_cycle = cycle;
@@ -915,6 +958,8 @@ module vdcm_decoder_tb;
         if (!rst_n) begin
             fetch_queue.delete();
             fetch_continuation.delete();
+            for (int decoder = 0; decoder < 4; decoder++)
+                outstanding_beats[decoder] = 0;
             fetch_beat = 0;
             memory_hold_remaining = 0;
             hold_beat = 1'b0;
@@ -1013,6 +1058,10 @@ module vdcm_decoder_tb;
                 job_outstanding = 1'b1;
                 job_row = int'(offered_request.row);
                 job_column = int'(offered_request.column) & 3;
+                job_layouts[0] = current_layout();
+                job_layouts[1] = previous_layout;
+                job_choices = boundary_layouts ? 2'b11 : 2'b01;
+                job_between_layouts = boundary_layouts;
                 add_rewrite();
                 trace($sformatf("job (%0d, %0d) accepted, scanout %s beat %0d", job_row, job_column,
                                 so_in_frame ? string'("at") : string'("between frames,"), so_index));
@@ -1087,9 +1136,11 @@ module vdcm_decoder_tb;
         end
     endtask
 
-    task automatic mark_job_done();
+    task automatic mark_job_done(input job_layout_t layout);
         for (int i = 0; i < rewrites.size(); i++) begin
             if (!rewrites[i].job_done) begin
+                rewrites[i].first_address = 24'(layout.base + (4 * job_row + job_column) * layout.stride);
+                rewrites[i].words = 24'(layout.stride);
                 rewrites[i].job_done = 1'b1;
                 rewrites[i].done_cycle = 64'(cycle);
                 rewrites[i].write_cycle = 64'(cycle + random_range(STREAM_REWRITE, rewrite_delay_min, rewrite_delay_max));
@@ -1211,6 +1262,7 @@ module vdcm_decoder_tb;
             last_boundary_cycle = cycle;
             frame_gap_open = 1'b0;
             held_rows.delete();
+            boundary_layouts = 1'b0;
             return;
         end
 
@@ -1276,6 +1328,7 @@ module vdcm_decoder_tb;
                     shown_pending[slice] = 1'b0;
                 end
                 job_before_next_frame = 1'b0;
+                boundary_layouts = 1'b0;
                 so_in_frame = 1'b1;
                 so_index = 0;
                 frame_first_cycle = cycle;
@@ -1308,8 +1361,17 @@ module vdcm_decoder_tb;
                 for (int i = held_rows.size() - 1; i >= 0; i--)
                     if (longint'(held_rows[i].frame) < frames_done || layout_switch_armed)
                         held_rows.delete(i);
-                if (layout_switch_armed)
+                // A job taken in this same cycle may also belong to the next frame
+                if (layout_switch_armed) begin
                     switch_layout();
+                    boundary_layouts = 1'b1;
+                    if (job_outstanding && job_accept_cycle == cycle && !job_first_offered) begin
+                        job_layouts[0] = current_layout();
+                        job_layouts[1] = previous_layout;
+                        job_choices = 2'b11;
+                        job_between_layouts = 1'b1;
+                    end
+                end
                 frame_gap_open = scanout_stop_cycle < 0 && enable_cycle >= 0
                                  && cycle > enable_cycle + hclk_in_clk(WRITE_CROSSING_HCLK);
                 frame_gap_clean = !job_outstanding && rewrites.size() == 0;
@@ -1327,11 +1389,54 @@ module vdcm_decoder_tb;
     endtask
 
     // RE-ENCODER SINK
+    function automatic logic [95:0] job_expected(input int choice, input int frame_beat);
+        return choice == 0 ? version_beat(job_version, frame_beat) : previous_expected[frame_beat];
+    endfunction
+
+    function automatic longint job_area();
+        longint area = 0;
+        for (int choice = 0; choice < 2; choice++)
+            if (job_choices[choice] && longint'(job_layouts[choice].width) * job_layouts[choice].height > area)
+                area = longint'(job_layouts[choice].width) * job_layouts[choice].height;
+        return area;
+    endfunction
+
+    // A job that may use either frame's layout keeps the layouts that all its beats have matched,
+    // so one that changes layout part way matches neither
+    task automatic check_boundary_beat(input int image_slice);
+        logic [1:0] matched = '0;
+        int frame_beat [0:1];
+        logic [95:0] expected [0:1];
+        for (int choice = 0; choice < 2; choice++) begin
+            frame_beat[choice] = -1;
+            expected[choice] = '0;
+            if (job_choices[choice] && image_slice >= 0)
+                frame_beat[choice] = job_frame_beat(job_layouts[choice], image_slice / 4, image_slice % 4, job_beat);
+            if (frame_beat[choice] >= 0 && frame_beat[choice] < int'(job_layouts[choice].frame_beats)) begin
+                expected[choice] = job_expected(choice, frame_beat[choice]);
+                matched[choice] = re_px_data === expected[choice]
+                                  && re_px_last === (job_beat == int'(job_layouts[choice].beats) - 1);
+            end
+        end
+        if (matched != '0)
+            job_choices = matched;
+        else if (job_choices == 2'b11)
+            report_error($sformatf("re_px_data job (%0d, %0d) taken between frames, beat %0d: %h last %b, matches neither the next frame's configuration (%h, frame beat %0d) nor the previous frame's (%h, frame beat %0d)",
+                                   job_row, job_column, job_beat, re_px_data, re_px_last,
+                                   expected[0], frame_beat[0], expected[1], frame_beat[1]));
+        else
+            report_error($sformatf("re_px_data job (%0d, %0d) taken between frames, beat %0d: %h last %b, expected %h (frame beat %0d) with the %s frame's configuration, which its earlier beats used",
+                                   job_row, job_column, job_beat, re_px_data, re_px_last,
+                                   expected[job_choices[0] ? 0 : 1], frame_beat[job_choices[0] ? 0 : 1],
+                                   job_choices[0] ? string'("next") : string'("previous")));
+    endtask
+
     task automatic check_reencoder_beats();
         longint waited;
         longint bound;
         int frame_beat;
         int image_slice;
+        int last_beat;
 
         if (!rst_n)
             return;
@@ -1354,8 +1459,9 @@ module vdcm_decoder_tb;
             trace($sformatf("job (%0d, %0d) first beat offered, scanout %s beat %0d%s", job_row, job_column,
                             so_in_frame ? string'("at") : string'("between frames,"), so_index,
                             so_gap_open ? string'(" (slice-row gap)") : string'("")));
+            job_first_cycle = cycle;
             waited = cycle - job_accept_cycle;
-            bound = 2 * longint'(slice_width) * slice_height + 512 + job_round_trip + PIPELINE_CYCLES + job_so_ready_low;
+            bound = 2 * job_area() + 512 + job_round_trip + PIPELINE_CYCLES + job_so_ready_low;
             if (waited > bound)
                 report_error($sformatf("re-encoder job (%0d, %0d): first beat %0d cycles after acceptance, bound 2*W*H + 512 + R + P + %0d (so_ready low) = %0d (R %0d)",
                                        job_row, job_column, waited, job_so_ready_low, bound, job_round_trip));
@@ -1365,22 +1471,35 @@ module vdcm_decoder_tb;
 
         if (re_px_valid === 1'b1 && re_px_ready) begin
             image_slice = 4 * job_row + job_column + job_slice_offset;
-            frame_beat = image_slice < 0 ? frame_beats : job_frame_beat(image_slice / 4, image_slice % 4, job_beat);
-            if (frame_beat >= frame_beats) begin
-                report_error($sformatf("bench: job (%0d, %0d) beat %0d lies outside the frame", job_row, job_column, job_beat));
-            end else if (re_px_data !== version_beat(job_version, frame_beat)) begin
-                report_error($sformatf("re_px_data job (%0d, %0d) beat %0d: %h, expected %h (frame beat %0d%s)",
-                                       job_row, job_column, job_beat, re_px_data, version_beat(job_version, frame_beat),
-                                       frame_beat, swap_rewrites ? $sformatf(", version %0d", job_version) : ""));
+            if (job_between_layouts) begin
+                check_boundary_beat(image_slice);
+            end else begin
+                frame_beat = image_slice < 0 ? int'(job_layouts[0].frame_beats)
+                                             : job_frame_beat(job_layouts[0], image_slice / 4, image_slice % 4, job_beat);
+                if (frame_beat >= int'(job_layouts[0].frame_beats)) begin
+                    report_error($sformatf("bench: job (%0d, %0d) beat %0d lies outside the frame", job_row, job_column, job_beat));
+                end else if (re_px_data !== version_beat(job_version, frame_beat)) begin
+                    report_error($sformatf("re_px_data job (%0d, %0d) beat %0d: %h, expected %h (frame beat %0d%s)",
+                                           job_row, job_column, job_beat, re_px_data, version_beat(job_version, frame_beat),
+                                           frame_beat, swap_rewrites ? $sformatf(", version %0d", job_version) : ""));
+                end
+                if (re_px_last !== (job_beat == int'(job_layouts[0].beats) - 1))
+                    report_error($sformatf("re_px_last %b on job (%0d, %0d) beat %0d of %0d",
+                                           re_px_last, job_row, job_column, job_beat, job_layouts[0].beats));
             end
-            if (re_px_last !== (job_beat == job_beats - 1))
-                report_error($sformatf("re_px_last %b on job (%0d, %0d) beat %0d of %0d",
-                                       re_px_last, job_row, job_column, job_beat, job_beats));
             job_beat++;
-            if (job_beat == job_beats || re_px_last === 1'b1) begin
+            last_beat = int'(job_layouts[job_choices[0] ? 0 : 1].beats);
+            if (job_choices == 2'b11 && job_layouts[1].beats > job_layouts[0].beats)
+                last_beat = int'(job_layouts[1].beats);
+            if (job_beat == last_beat || re_px_last === 1'b1) begin
                 job_outstanding = 1'b0;
                 job_end_cycle = cycle;
-                mark_job_done();
+                mark_job_done(job_layouts[job_choices[0] ? 0 : 1]);
+                if (job_between_layouts) begin
+                    boundary_jobs++;
+                    if (job_choices == 2'b10)
+                        boundary_previous_jobs++;
+                end
                 trace($sformatf("job (%0d, %0d) last beat taken", job_row, job_column));
                 jobs_done++;
             end
@@ -2460,6 +2579,9 @@ module vdcm_decoder_tb;
         longint jobs_before;
         longint last_cycle;
         int gap_jobs_before;
+        int boundary_before;
+        int previous_before;
+        longint accept_offset;
         load_case("modes");
         extend_watchdog(frame_cycles_estimate(4) + 30000);
 
@@ -2620,6 +2742,58 @@ module vdcm_decoder_tb;
             report_error("bench: scanout did not move to rows_moved");
         check_programmed("rows_moved registers");
         expect_errors(0, "clean stream after the move to rows_moved");
+
+        // Scanout moves between rows_moved and rows_h16 at a frame's last beat, and a job is taken
+        // between that beat and the next frame's first. The first request meets the last beat, the
+        // others come up to 200 cycles after it. Either frame's configuration may serve the job,
+        // but one of them for all of its beats.
+        for (int change = 0; change < BOUNDARY_CHANGES; change++) begin
+            place_second_image(change % 2 == 0 ? "rows_h16" : "rows_moved");
+            extend_watchdog(frame_cycles_estimate(8) + 2 * (job_beats + 2000) + 30000);
+            start_scanout();
+            wait_frames(1);
+            while (!(so_in_frame && so_index < slice_row_beats / 4))
+                @(negedge clk);
+            request_frame = frames_done;
+            jobs_before = jobs_done;
+            boundary_before = boundary_jobs;
+            previous_before = boundary_previous_jobs;
+            layout_switch_armed = 1'b1;
+            for (int i = 0; i < 5; i++) begin
+                sequence_write[i] = 1'b1;
+                sequence_address[i] = PANEL_WIDTH + 12'(4 * i);
+                sequence_wdata[i] = second_config[i];
+            end
+            ahb_run(5, 1'b0);
+            wait_hclk(WRITE_CROSSING_HCLK);
+            if (change == 0) begin
+                queue_request(random_slice_row(), random_range(STREAM_TEST, 0, 7), 1'b1, 1'b0);
+            end else begin
+                while (frames_done == request_frame)
+                    @(negedge clk);
+                wait_clk(random_range(STREAM_TEST, 0, BOUNDARY_DELAY_MAX));
+                queue_request(random_slice_row(), random_range(STREAM_TEST, 0, 7), 1'b0, 1'b1);
+            end
+            while (!job_outstanding && jobs_done == jobs_before)
+                @(negedge clk);
+            accept_offset = job_accept_cycle - last_frame_last_cycle;
+            if (so_in_frame || frames_done != request_frame + 1)
+                report_error($sformatf("bench: the job of layout change %0d was not taken between frame %0d's last beat and the next frame's first",
+                                       change, request_frame));
+            wait_jobs_done();
+            wait_frames(1);
+            stop_scanout();
+            wait_scanout_stopped();
+            if (layout_switch_armed || frame_base != second_config[4])
+                report_error($sformatf("bench: scanout did not move to the second image at layout change %0d", change));
+            if (jobs_done != jobs_before + 1 || boundary_jobs != boundary_before + 1)
+                report_error($sformatf("layout change %0d: the job taken between the frames did not complete", change));
+            note($sformatf("layout change %0d: job (%0d, %0d) taken %0d cycles after frame %0d's last beat used the %s frame's configuration",
+                           change, job_row, job_column, accept_offset, request_frame,
+                           boundary_previous_jobs != previous_before ? string'("previous") : string'("next")));
+        end
+        check_programmed("registers after the layout changes");
+        expect_errors(0, "clean stream after the layout changes");
     endtask
 
     task automatic test_frame_count();
@@ -2743,7 +2917,7 @@ module vdcm_decoder_tb;
     endtask
 
     task automatic test_errors();
-        string cases [5] = '{"err_mode", "err_width", "err_underflow", "err_header", "err_width_luma"};
+        string cases [6] = '{"err_mode", "err_width", "err_underflow", "err_header", "err_width_luma", "err_co"};
         logic [2:0] remaining;
         foreach (cases[i]) begin
             load_case(cases[i]);
@@ -2858,6 +3032,67 @@ module vdcm_decoder_tb;
                                    name, slice_row, column, request_row));
     endtask
 
+    // STATUS.busy read back to back over a job and its rewrite, with scanout stopped. The rewrite
+    // starts long after the job's last beat, so only the pending rewrite keeps the block busy then.
+    // A read is judged from 4 hclk cycles after the job's first beat, and one more for the read
+    // itself, until the cycle in which the slice's last word is on pt_out_.
+    task automatic check_busy_while_pending(input string name);
+        longint settle = hclk_in_clk(STATUS_CROSSING_HCLK + 1);
+        longint rewrites_before = rewrites_done;
+        longint read_cycle;
+        longint first_failure = -1;
+        logic [31:0] failed_value;
+        int judged = 0;
+        int pending_only = 0;
+        int failures = 0;
+        int row = random_slice_row();
+        int column = random_range(STREAM_TEST, 0, 7);
+        int delay_min = rewrite_delay_min;
+        int delay_max = rewrite_delay_max;
+
+        rewrite_delay_min = BUSY_REWRITE_DELAY;
+        rewrite_delay_max = BUSY_REWRITE_DELAY;
+        @(negedge clk);
+        queue_request(row, column, 1'b0, 1'b1);
+        while (!(job_outstanding && job_first_offered))
+            @(negedge clk);
+        for (int i = 0; i < 16; i++) begin
+            sequence_write[i] = 1'b0;
+            sequence_address[i] = STATUS;
+        end
+        while (rewrites_done == rewrites_before) begin
+            ahb_run(16, 1'b0);
+            for (int i = 0; i < 16; i++) begin
+                read_cycle = sequence_cycle[i];
+                if (read_cycle >= job_first_cycle + settle
+                        && (rewrites_done == rewrites_before || read_cycle <= rewrite_end_cycle)) begin
+                    judged++;
+                    if (!job_outstanding && read_cycle > job_end_cycle + settle)
+                        pending_only++;
+                    if (sequence_rdata[i][0] !== 1'b1) begin
+                        failures++;
+                        if (first_failure < 0) begin
+                            first_failure = read_cycle;
+                            failed_value = sequence_rdata[i];
+                        end
+                    end
+                end
+            end
+        end
+        rewrite_delay_min = delay_min;
+        rewrite_delay_max = delay_max;
+
+        note($sformatf("%s: STATUS read %0d times over job (%0d, %0d) and its rewrite, %0d of them with only the rewrite pending",
+                       name, judged, row, column & 3, pending_only));
+        if (failures > 0)
+            report_error($sformatf("%s: STATUS.busy read 0 in %0d of %0d reads over job (%0d, %0d) and its rewrite, first STATUS %h at cycle %0d, %0d cycles after the job's last beat and %0d before the slice's last word left on pt_out_",
+                                   name, failures, judged, row, column & 3, failed_value, first_failure,
+                                   first_failure - job_end_cycle, rewrite_end_cycle - first_failure));
+        if (pending_only < BUSY_PENDING_READS)
+            report_error($sformatf("%s: %0d STATUS reads fell while only the rewrite was pending, at least %0d expected, the step misses its purpose",
+                                   name, pending_only, BUSY_PENDING_READS));
+    endtask
+
     task automatic test_rewrite();
         string cases [2] = '{"rows_h2", "rows_h16"};
         int row;
@@ -2889,6 +3124,8 @@ module vdcm_decoder_tb;
             longest_rewrite_wait = 0;
             least_holdoff_margin = 1 << 30;
             extend_watchdog(frame_cycles_estimate(12) + 8 * (job_beats + slice_row_beats + 2000) + 30000);
+
+            check_busy_while_pending(cases[i]);
 
             // Scanout stopped. A frame enabled during the job must wait for the rewrite.
             @(negedge clk);
@@ -2985,6 +3222,8 @@ module vdcm_decoder_tb;
 
         note($sformatf("%0d frames, %0d re-encoder jobs, %0d fetch requests, %0d pass-through cycles checked, %0d clk cycles",
                        frames_done, jobs_done, fetch_requests, pt_checked, cycle));
+        note($sformatf("most beats outstanding by decoder: %0d %0d %0d %0d",
+                       outstanding_peak[0], outstanding_peak[1], outstanding_peak[2], outstanding_peak[3]));
         note($sformatf("start latency: %0d gaps before a row held for a rewrite, %0d of them idle with no job, %0d within L of the rewrite only, %0d opened within L after the rewrite had passed, %0d frame gaps within L + 16 (least margin %0d), %0d frames started during a boundary job's rewrite",
                        rewrite_gap_checks, held_gaps_without_job, start_latency_needed, early_rewrite_gaps, frame_gap_checks,
                        frame_gap_checks > 0 ? least_frame_gap_margin : 0, boundary_frame_starts));
