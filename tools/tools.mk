@@ -7,6 +7,7 @@ export FLOW_HOME
 SYNTH = gatesyn
 PNR = laypnr -threads $(THREADS) -no_init -no_splash -exit
 EXTRACT = openroad -threads $(THREADS) -no_init -no_splash -exit
+TIMER = openroad -threads $(THREADS) -no_init -no_splash -exit
 SIM = poppy sim --threads $(THREADS) --build-threads $(THREADS)
 EQ = eqcheck
 
