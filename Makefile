@@ -163,14 +163,20 @@ $(FLOW)/final.gds: $(FLOW)/final.def scripts/stream_gds.py
 	@cat $(FLOW)/logs/gds.time
 
 # FINAL TIMING
-# One corner a session, each mode, on the extracted wires of the final layout.
+# One corner a session, each mode, on the extracted wires of the final
+# layout. The six sessions run side by side, two threads each.
 FINAL_REPORTS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(FLOW)/reports/final_$(mode)_$(corner).done))
 
-$(FLOW)/reports/final_%.done: $(FLOW)/final.odb $(FLOW)/final.spef flow/report_timing.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc
+$(FLOW)/reports/final_%.done: $(FLOW)/final.def $(FLOW)/final.spef flow/report_timing.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
 	REPORT_STAGE=final REPORT_SPEF=$(FLOW_DIR)/final.spef REPORT_CORNER=$(lastword $(subst _, ,$*)) \
 	    REPORT_SDC=$(abspath constraints/$(firstword $(subst _, ,$*)).sdc) \
-	    $(PNR) flow/report_timing.tcl > $(FLOW)/logs/final_$*.log 2>&1 || { tail -n 20 $(FLOW)/logs/final_$*.log; exit 1; }
+	    $(TIMER) flow/report_timing.tcl > $(FLOW)/logs/final_$*.log 2>&1 || { tail -n 20 $(FLOW)/logs/final_$*.log; exit 1; }
 	@touch $@
+
+.PHONY: final-reports
+final-reports: $(FLOW)/final.def $(FLOW)/final.spef
+	$(MAKE) -j 6 $(FINAL_REPORTS) THREADS=2
 
 # SIZE AND HOLD CELLS
 # The final layout's cells, area and registers by unit, and its hold cells
@@ -282,7 +288,7 @@ fill: $(FLOW)/13_fill.odb
 eco: $(FLOW)/14_eco.odb
 gds: $(FLOW)/final.gds
 bitslice-check-routed: $(FLOW)/bitslice_routed.check
-final: $(FLOW)/final.odb $(FLOW)/final.gds $(FINAL_REPORTS) $(FLOW)/routed_small.png $(FLOW)/bitslice_routed.check \
+final: $(FLOW)/final.odb $(FLOW)/final.gds final-reports $(FLOW)/routed_small.png $(FLOW)/bitslice_routed.check \
     $(FLOW)/reports/units.rpt $(FLOW)/reports/hold_cells_final.rpt
 FORCE:
 
