@@ -165,3 +165,79 @@ stood, and changed the design only where the test failed.
        registers.
      - ``+test=reset_fabric`` (``hresetn`` and a new geometry and base
        written in mid-frame, each followed by a job)
+
+Closure review
+--------------
+
+A reading of the signed-off layout (commit f832713) and its records found
+the cases below. Each was taken to the run or test named in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The flow's one-corner final report read FF hold 9 ps below the
+       ECO's session and sign-off, so the ECO kept a 10 ps hold margin that
+       nobody had explained.
+     - minor
+     - Two causes. Every session read the SDC before any parasitics, so the
+       register that the port budgets count from was picked on unloaded
+       clock wires, 4.5 ps from the extracted mean; and the router's
+       extraction has no via resistance and net capacitances up to 12% from
+       sign-off's. Sessions now annotate first, and timing reads a SPEF
+       extracted as sign-off extracts it. The ECO margin is 2 ps.
+     - run record "Flow timing against sign-off": worst endpoints within
+       1.6 ps of sign-off in every mode and corner, against 9.9 ps before
+   * - C2
+     - 2,947 of the 6,470 hold cells (45%) sat on scan shift paths, every
+       one where a chain changed clock-tree leaf.
+     - minor
+     - The ``clk`` chains are cut again from the built tree, whole leaves
+       in depth-first order. Hold repair moved from global routing, whose
+       estimates read port hold up to 30 ps low, to the ECO.
+     - run record "Hold cells and the scan order": 51 hold cells on shift
+       paths and 2,220 in all (158.7 um2, from 470.7)
+   * - C3
+     - Mutants 9, 99, 101 and 105 survived the bench.
+     - minor
+     - 9: every run bounds each decoder's outstanding beats at the port.
+       99: a case whose Co underflows a parser going on would also flag
+       as overflows. 101 and 105 change nothing at the ports under legal
+       stimulus and stay as weaknesses of the bench.
+     - run record "Mutants and coverage": 30 of 30 and 18 of 20
+   * - C4
+     - The configuration of a job accepted between frames, and
+       ``STATUS.busy`` during a pending rewrite, were not checked.
+     - minor
+     - Both checked, and the rules they read are stated in the
+       specification.
+     - ``+test=reset_fabric`` (a job in three frame gaps),
+       ``+test=rewrite`` (busy while a rewrite is held)
+   * - C5
+     - The scan shift was simulated on the stitched netlist before the
+       clock trees, not on the netlist that ships.
+     - minor
+     - ``make signoff`` also runs it on the final netlist, with the chains
+       as the clock tree stage ordered them.
+     - ``make scan-shift-final``; sign-off fault ``scan_chain_cut``
+   * - C6
+     - The block is about twice the planned 50,000 placed cells, and the
+       corrected size was not backed by unit.
+     - minor
+     - Kept at four decoders. The final netlist's cells, area and registers
+       by unit are in the specification (doc/plan.rst, Size).
+     - ``build/flow/reports/units.rpt`` of the release layout
+   * - C7
+     - The signed-off run used the bench before its last step, and its
+       record check wrote ``runs/signoff.csv`` and compared nothing.
+     - minor
+     - A whole sign-off of the release candidate from a clean clone, with
+       the record compared.
+     - run record "Release 1.0"

@@ -1,8 +1,64 @@
 Integration notes
 =================
 
-``vdcm_decoder`` is one flat hard block. These are the rules that the chip
-around it must keep, and what it delivers.
+``vdcm_decoder`` is one flat hard block of 163.080 x 261.090 um. These are
+the rules that the chip around it must keep, and what it delivers. The
+figures come from the layout of run "Release 1.0" (``runs/``), unless a
+line says otherwise.
+
+Views
+-----
+
+=================================  ==================================================
+file                               contents
+=================================  ==================================================
+``handoff/vdcm_decoder.lef``       abstract: outline, pins, M1 to M7 blocked over the
+                                   die, VDD and VSS straps on M9
+``handoff/vdcm_decoder_ss.lib``    timing model at SS (0.63 V, 100 C)
+``handoff/vdcm_decoder_tt.lib``    timing model at TT
+``handoff/vdcm_decoder_ff.lib``    timing model at FF
+``handoff/vdcm_decoder_func.sdc``  constraints of the functional mode
+``handoff/vdcm_decoder_shift.sdc`` constraints of scan shift
+=================================  ==================================================
+
+Each file names the commit of the sources it was built from in its first
+lines. ``make handoff`` writes them again, with the GDS, the final netlist
+and the SPEF, into ``build/handoff/``; those three are build products, and
+the release record gives their SHA-256. Sign-off checks that the committed
+views equal the ones just built.
+
+The timing models are written one corner a session, with the SPEF of the
+final layout and without the ports' driving cell, which the chip's own
+drivers replace. They carry the 5% OCV derates of the block's constraints
+but not its clock uncertainty. The SDC files are the block's own
+constraints as sign-off reads them, with each port budget tied to the
+register named in its ``-reference_pin``.
+
+Pins
+----
+
+Pins sit on the die edge, from the LEF:
+
+=================================  =====  ======  ========  ==============================
+interface                          edge   pins    layers    span along the edge (um)
+=================================  =====  ======  ========  ==============================
+frame-memory requests (``fm_req``) north  35      M5, M7    2.3 to 21.8 (from west)
+frame-memory responses (``fm_rsp``) north 131     M5, M7    22.4 to 160.8, both sides of
+                                                            ``pt_out_``
+pass-through exit (``pt_out_``)    north  281     M5, M7    51.7 to 111.4, in bit order
+pass-through entry (``pt_in_``)    south  281     M5, M7    51.7 to 111.4, in bit order
+re-encoder pixels (``re_px_``)     south  99      M5, M7    113.7 to 153.9
+re-encoder requests (``re_req_``)  south  17      M5, M7    154.3 to 160.8
+scanout (``so_``)                  east   100     M4, M6    109.2 to 152.0 (from south)
+AHB-Lite (``ahb_``)                west   93      M4        111.3 to 151.5
+clocks, resets, ``scan_en``        west   5       M4        109.6 to 130.3
+scan in and out                    west   32      M6        6.0 to 255.1
+=================================  =====  ======  ========  ==============================
+
+Signals use M1 to M7 inside the block, and the LEF blocks M1 to M7 over the
+whole die. ``pt_in_`` and ``pt_out_`` lie under and over the macro spine
+at the same positions, so the pass-through bus runs straight across the die
+in two flop stages.
 
 Clocks and resets
 -----------------
@@ -17,14 +73,35 @@ Clocks and resets
 * ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
   requires. It is timed as an AHB input.
 
-Ports
------
+Clock insertion delay from the clock pin to the registers, on the final
+layout's extracted wires (the flow's final reports, one corner a session):
 
-Port budgets are counted from the mean clock arrival at the block's
-registers:
+=====  ======  ==================  =========  ========
+clock  corner  registers (ps)      mean (ps)  skew (ps)
+=====  ======  ==================  =========  ========
+clk    SS      391.2 to 430.9      403.4      39.7
+clk    TT      286.4 to 321.9      298.9      35.6
+clk    FF      225.8 to 260.7      240.1      34.9
+hclk   SS      123.7 to 125.0      124.4      1.3
+hclk   TT      87.5 to 89.0        88.2       1.5
+hclk   FF      67.1 to 68.7        67.9       1.6
+=====  ======  ==================  =========  ========
+
+The chip's clock tree should be balanced to the mean, so that the chip's
+registers on the block's ports see the clock when the block's registers
+do. The macros' clock pins hang on the register tree behind their gates and
+are not in these figures.
+
+Port budgets
+------------
+
+Each budget is the share of the cycle left to the chip outside the block,
+counted from the mean clock arrival at the block's registers: an input may
+arrive up to the budget after that mean edge, and an output must be
+captured no sooner than the budget before the next one.
 
 =====================  =======================  ==========================
-interface              edge                     budget inside the block
+interface              edge                     budget outside the block
 =====================  =======================  ==========================
 frame-memory read      north                    500 ps in and out
 pass-through exit      north                    400 ps
@@ -35,8 +112,45 @@ AHB-Lite, ``hresetn``  west                     2.0 ns in and out
 scan                   west                     40% of the period
 =====================  =======================  ==========================
 
+In the block's SDC, ``at_mean_arrival`` turns each budget into an input or
+output delay against the register whose clock arrival is nearest the mean,
+with ``-reference_pin``, so the budget moves with the tree. The Liberty
+models count from the clock pin instead, so their arcs include the
+insertion delay above. ``scripts/check_port_budgets.py`` reads every
+port's setup and output arc in the SS and FF models and checks that each
+leaves its budget outside. It takes the tree's latest arrival for inputs
+and its earliest for outputs, from the models' clock tree arcs, so it errs
+on the safe side. The worst margins:
+
+=====================  =======================  ==========  ==========
+interface              arc                      SS (ps)     FF (ps)
+=====================  =======================  ==========  ==========
+``fm_rsp_`` in         setup                    123.5       278.1
+``fm_req_ready`` in    setup                    204.3       340.8
+``fm_req_``, ``fm_rsp_ready`` out  output       171.8       332.9
+``pt_in_`` in          setup                    258.6       427.1
+``pt_out_`` out        output                   317.6       459.0
+``re_req_`` in         setup                    182.0       361.0
+``re_px_ready`` in     setup                    211.3       374.5
+``re_`` out            output                   262.0       421.6
+``so_ready`` in        setup                    135.8       311.1
+``so_`` out            output                   216.8       383.1
+AHB in, ``hresetn``    setup                    1,390.8     1,700.8
+AHB out                output                   1,805.9     1,907.3
+=====================  =======================  ==========  ==========
+
+``rst_n`` is asynchronous and bounded inside the block by a maximum delay
+of one ``clk`` period to its synchronizer. ``scan_en`` has no arc in the
+functional mode, where it is held at 0. 21 AHB inputs (``ahb_hsize``,
+``ahb_hburst``, ``ahb_hprot``, ``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and
+``ahb_hwdata[31:24]``) and ``fm_rsp_last`` are not read, and ``ahb_hreadyout`` and ``ahb_hresp`` are
+constant, so these have no arc.
+
 The pass-through takes exactly two ``clk`` cycles from ``pt_in_`` to
-``pt_out_``, and its pins lie in bit order under and over the macro spine.
+``pt_out_``.
+
+Ordering rules
+--------------
 
 Two ordering rules join the pass-through to the read port:
 
@@ -47,12 +161,121 @@ Two ordering rules join the pass-through to the read port:
   passed, the block holds scanout reads of the slice, the next frame start
   and the next re-encoder request.
 
+Reset and programming
+---------------------
+
+1. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``hresetn`` low
+   for at least one ``hclk`` cycle, with both clocks running. Release
+   ``hresetn`` on an ``hclk`` edge.
+2. Write ``PANEL_WIDTH``, ``PANEL_HEIGHT``, ``SLICE_HEIGHT``,
+   ``BITS_PER_PIXEL`` and ``FRAME_BASE``. An access is served in the first
+   ``hclk`` cycle after ``hresetn`` rises.
+3. Read ``STATUS`` until bit 1 is 0: the decode domain has left reset and
+   holds the register set. This takes at most 24 ``hclk`` cycles after
+   the domain leaves reset.
+4. Set ``CONTROL.enable``. The first frame starts after the start latency
+   ``L`` below, and frames then follow one another.
+5. ``FRAME_COUNT`` counts completed frames, and ``ERRORS`` keeps decode
+   errors until they are written back as ones.
+
+A write to the geometry during a frame takes effect at the next frame. To
+stop, clear ``CONTROL.enable``: the frame in flight finishes.
+
+Re-encoder bounds at 1440 x 3200 and 144 Hz
+-------------------------------------------
+
+The bounds of the specification (doc/interface.rst, Re-encoder jobs), for
+slices of ``W`` = 360 by ``H`` = 20 (the reset value of
+``SLICE_HEIGHT``), a frame-memory round trip ``R`` of 80 cycles (the most
+that sustained scanout at 12 bpp allows) and the decoder latency ``P`` of
+96 cycles, at 1.0 GHz:
+
+====================================  ===============================  ================
+bound                                 formula                          value
+====================================  ===============================  ================
+start latency of a frame or row       ``L = 8 * (R + 24) + P``         928 cycles
+wait for a request's first beat       ``2 * W * H + 512 + R + P``      15,088 cycles
+hold-off of scanout by a job          ``W * H + 2 * R + 2 * P``        7,552 cycles
+====================================  ===============================  ================
+
+The wait grows by the cycles ``so_ready`` is low and the hold-off by the
+cycles ``re_px_ready`` is low. A frame of 1440 x 3200 pixels takes
+1,152,000 cycles at four pixels a cycle, and a frame period at 144 Hz is
+6,944,444 cycles, so a job's hold-off fits between frames many times over.
+
+Scan
+----
+
+Every flop is a scan flop. The ASAP7 scan flop has only an inverted output,
+so each chain inverts from one flop to the next. In ``shift`` both clocks
+run at 100 MHz, ``scan_en`` is 1 and every scan port has 40% of the period
+as its budget (4.0 ns). In ``func`` ``scan_en`` must be held at 0; it also
+holds the clock gates' test enables low.
+
+=======================  ======  ==============  ===========================
+chains                   clock   flops a chain   scan ports
+=======================  ======  ==============  ===========================
+0 to 14                  clk     2,212 to 2,237  ``scan_in[14:0]``,
+                                                 ``scan_out[14:0]``
+15                       hclk    235             ``scan_in[15]``,
+                                                 ``scan_out[15]``
+=======================  ======  ==============  ===========================
+
+A full shift takes 2,237 cycles. ``make scan-shift-final`` shifts a
+pattern through every chain of the final netlist. No chain ends on a
+synchronizer's first stage.
+
 Power
 -----
 
 Signals use M1 to M7. M8 and M9 carry the block's power mesh. The chip's
 pad-layer grid must drop onto the block's M9 straps through V9 at points
 25 um apart along each strap; sign-off is run with those points as the
-only sources. Edge feeds alone cannot hold the 2% static drop, because the
-macros and the densest logic sit at the die centre. The 2% limit is the
-block's own share. The chip grid's drop above M9 adds to it.
+only sources (``signoff/vdcm_decoder.sources.toml``). Edge feeds alone
+cannot hold the 2% static drop, because the macros and the densest logic
+sit at the die centre. The 2% limit is the block's own share. The chip
+grid's drop above M9 adds to it.
+
+Power on the workload run of the bench, from sign-off's power check at
+TT (run "Release 1.0"), with the macros' estimates of the specification
+added to their Liberty power:
+
+==================================  ==========
+part                                power (mW)
+==================================  ==========
+registers                           13.8
+clock trees and clock gates         7.5
+other logic                         5.4
+line buffers (4), Liberty           4.4
+input buffers (4), Liberty          2.2
+macro estimates, 4 x 4.0 + 4 x 2.5  26.0
+total                               59.3
+==================================  ==========
+
+Leakage is 1.2 mW of it. The block has one supply, so VDD and VSS each
+carry the whole current, 84.7 mA at 0.7 V. It enters at 150 points on the
+VDD straps and 140 on the VSS straps, 0.56 mA and 0.61 mA a point on
+average. The static drop with ideal supplies at those points is 3.3 mV
+(0.48%) on VDD and 3.9 mV (0.56%) on VSS. It covers the block's own grid
+from M9 down to the cells' rails and the macros' pins, with every
+instance's power from the workload. The chip's grid above M9 and the
+package are not in it.
+
+Known limits
+------------
+
+* The SRAM macros have typical views only. Sign-off derates them by 10%
+  at every corner, and the figures of paths through them, the macros'
+  power and the IR drop are estimates.
+* Two mutants survive sign-off's mutants check: the dequantizer loading its
+  QP and mode copies every cycle, and the output stage's job flag losing
+  its reset. Neither changes a port under legal stimulus (run record
+  "Mutants and coverage").
+* The sign-off DRC deck runs on a sample of windows of the GDS, and its
+  markers lie in rules that the kit's stock blocks break too, as the
+  release record lists. The SRAM macros have no GDS, so their cells stay
+  empty in the block's GDS and the chip's merge must supply them.
+* Hold inside the block is at least 5.0 ps at FF. A chip-level analysis
+  that times the block flat, with the chip's own clock tree in front of
+  it, can read hold inside the block a few ps worse than the block alone,
+  and must then repair it.

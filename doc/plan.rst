@@ -362,8 +362,12 @@ section while its mode is not in use. Their test enable is ``scan_en``.
 
 Every flop is a scan flop, in 16 chains (``scan_in[15:0]`` to
 ``scan_out[15:0]``), fifteen on ``clk`` and one on ``hclk``, stitched by
-location after the first global placement. No chain ends on a
-synchronizer's first stage. The ASAP7 scan flop has only an inverted
+location after the first global placement. Once the clock tree is built,
+the ``clk`` chains are cut again from it: its leaves are walked depth
+first, and each chain takes whole leaves, so that a shift path between
+two flops shares all but the last levels of their clock paths. The chains
+then hold 2,212 to 2,237 flops. No chain ends on a synchronizer's first
+stage. The ASAP7 scan flop has only an inverted
 output, so the chains invert. In ``shift`` both clocks run at 100 MHz and
 ``scan_en`` is a timed input; in ``func`` it is held at 0.
 
@@ -372,12 +376,52 @@ Size
 
 The first synthesis of the complete RTL gave 80,736 cells and 19,055 um2,
 of which 4,128 um2 are the eight macros, against the plan's 46,000 cells.
-Each decoder holds about 7,600 registers: the substream funnels that the
-format's fill bound needs (1,536), an 8-beat staging FIFO (1,024), the BP
-windows (1,664), the block buffer (768) and the residual store (480) are the
-largest. ``NUM_DECODERS`` stays at 4, and the planned size is corrected to
-about 87,000 cells after placement and 97,343 after the clock trees and hold
-repair (run records "First synthesis" and "First routed layout").
+``NUM_DECODERS`` stays at 4, and the planned size is corrected to the
+final layout's. Its netlist has 93,709 placed standard cells of 18,715 um2
+and 33,587 registers, and 81,640 of those cells come from synthesis. By
+unit, with each cell that synthesis leaves without a unit name counted in
+the unit of its nearest named loads (``build/flow/reports/units.rpt``,
+written by ``scripts/report_units.tcl``):
+
+=================================  =======  =========  =========
+unit                               cells    area um2   registers
+=================================  =======  =========  =========
+fetch unit                           2,708      440.0        686
+one slice decoder (mean of four)    17,274    3,872.6      7,608
+- substream demux                    1,702      461.9      1,103
+- input buffer write path              572       76.0          0
+- header parser                        842      158.3        265
+- Y, Co and Cg parsers, each         1,658      348.7        670
+- rate control                         174       26.6         26
+- dequantizer                          838      117.2         72
+- inverse transform                    356       73.2        120
+- block predictor                    3,432      877.9      1,810
+- reconstruction                     1,602      342.0        594
+- colour conversion                    253       40.9         48
+- block buffer                         897      295.6        776
+- line buffer wrapper                   75        3.6          0
+- datapath and decoder control       1,538      351.0        784
+four slice decoders                 69,098   15,490.3     30,432
+job control                          3,822      663.7      1,013
+pixel output                         3,197      501.8        547
+pass-through                         1,100      235.2        562
+AHB registers and crossings          1,192      202.0        347
+clock trees                          2,919      431.7          0
+scan enable tree                     2,341      197.1          0
+hold repair                          2,220      158.7          0
+port buffers                         1,045       76.5          0
+other repair buffers                 4,067      318.1          0
+total                               93,709   18,715.2     33,587
+=================================  =======  =========  =========
+
+The four decoders differ by less than 1% in cells and not at all in
+registers. The decoder rows are means over the four; the first is the
+four-decoder total divided by four, so it also holds a share of 86 cells
+that synthesis made common to two decoders. The
+decoders' registers are the substream funnels that the format's fill
+bound needs, the 8-beat staging FIFO, the BP windows, the block buffer and
+the residual store. Hold repair, the trees and repair buffers, 12,592 cells,
+come after synthesis.
 
 Floorplan
 ---------

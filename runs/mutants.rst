@@ -90,3 +90,60 @@ a 1-cycle internal reset, which the synchronizer cannot pass, would show
 it. This rests on reading the RTL and on runs with resets during long
 ``so_ready`` stalls, in which ``output_job_valid`` was never seen high at
 the reset.
+
+Release candidate
+-----------------
+
+With the bench of commit 6fb94a5 the mutants check
+(``signoff run --only lock,design,bench,mutants``) caught 30 of 30 mutants
+and 18 of 20 control mutants::
+
+    all      100 % (at least 85), 30 of 30 caught
+    control   90 % (at least 70), 18 of 20 caught
+    survivor 101 (control): rtl/dequantizer.v:19: slice[3].u_slice_decoder.u_datapath.u_dequantizer.load stuck at 1 ...
+    survivor 105 (control): rtl/job_control.v:479: ... stuck at 1 in 'if (!rst_n) begin', in the logic of u_job_control.output_job_valid
+
+Each earlier survivor was applied by hand to a copy of the RTL and run
+through the sign-off bench:
+
+=======  ====================================================  ===========================================
+mutant   test                                                  result with the mutant
+=======  ====================================================  ===========================================
+9        every run counts each decoder's beats from its        ``fm request 240+4 leaves decoder 1 with
+         request's acceptance to its return on ``fm_rsp_``,    10 beats outstanding, at most 8``
+         and fails above 8 (gapless memory in the rewrite      (rewrite run)
+         run)
+99       case ``err_co`` in the errors run: seven slices end   ``err_co sticky bits: register 008 reads
+         in a Co underflow that a parser going on past it      00000006, expected 00000004``
+         would also flag as an overflow; the generator
+         checks each slice for that
+101      none found                                            survives
+105      none found                                            survives
+=======  ====================================================  ===========================================
+
+101 and 105 stay as weaknesses of the bench, because no legal stimulus
+shows them at the ports:
+
+* 101 loads the dequantizer's QP and mode lane copies every cycle. Their
+  source, the decoder's record register, is written only at the end of a
+  block, no earlier than about slot 14, while the copies are read in slots
+  0 to 11, so every load takes the same value. A probe in a copy of the
+  datapath over all 11 runs found the record unchanged in every such cycle,
+  and the mutant passed the bench.
+* 105 drops the reset of ``output_job_valid``. From the second cycle of the
+  internal reset the output stage's queue is empty, so the flag clears
+  itself, and a legal ``rst_n`` pulse of 8 cycles gives more than two such
+  cycles. 53 scratch resets during jobs (beats 0 to 250, ``re_px_ready``
+  high and low, a request in the first cycle after each reset) and the 102
+  resets of the reset run never ended a reset with the flag set, and the
+  mutant passed them all. That test was not kept, as it checks nothing the
+  bench does not.
+
+The two unchecked behaviours of the signed-off bench now have checks, each
+seen to fail on a broken copy of the RTL: a job accepted between frames
+(three frame boundaries with new geometry, bits per pixel and base, a job
+in each gap; a copy that mixed the two configurations gave 41 errors), and
+``STATUS.busy`` while a rewrite is pending (a copy that left the rewrite
+out of busy read 0 in 95 of 253 reads). The bench's runs take 16.3 s of
+simulation against the 40 s budget. Coverage was not run with this bench
+here; the release run measures it.

@@ -98,3 +98,23 @@ clocks are ideal, so hold is only meaningful from the tree onwards.
      - 0
      - 163.08 x 261.09
      - 97,923 placed, 19,024 um2
+   * - `Flow timing against sign-off <slack_correlation.rst>`_
+     - d1ed61e (layout of f832713, rebuilt)
+     - sign-off slack only
+     - 44.2 (sign-off), 42.6 (flow after the fix)
+     - 0
+     - 10.6 (FF)
+     - 0
+     - --
+     - 163.08 x 261.09
+     - 97,923 placed, 19,024 um2
+   * - `Hold cells and the scan order <scan_order.rst>`_
+     - d1ed61e (flow of b914c74)
+     - final
+     - 42.9 (flow)
+     - 0
+     - 5.0 (FF, flow)
+     - 0
+     - 0 router markers
+     - 163.08 x 261.09
+     - 93,709 placed, 18,715 um2
