@@ -1790,6 +1790,15 @@ module vdcm_decoder_tb;
         expect_register(12'hFFC, 32'd0, {what, ", unlisted address"});
     endtask
 
+    // The second image's geometry, bits per pixel and base, queued as one run of writes
+    task automatic queue_second_config();
+        for (int i = 0; i < 5; i++) begin
+            sequence_write[i] = 1'b1;
+            sequence_address[i] = PANEL_WIDTH + 12'(4 * i);
+            sequence_wdata[i] = second_config[i];
+        end
+    endtask
+
     task automatic program_case();
         write_register(PANEL_WIDTH, panel_width);
         write_register(PANEL_HEIGHT, panel_height);
@@ -2532,11 +2541,7 @@ module vdcm_decoder_tb;
         wait_frames(1);
         wait_mid_slice_row();
         jobs_before = jobs_done;
-        for (int i = 0; i < 5; i++) begin
-            sequence_write[i] = 1'b1;
-            sequence_address[i] = PANEL_WIDTH + 12'(4 * i);
-            sequence_wdata[i] = second_config[i];
-        end
+        queue_second_config();
         fork
             ahb_run(5, 1'b0);
             begin
@@ -2716,11 +2721,7 @@ module vdcm_decoder_tb;
         jobs_before = jobs_done;
         gap_jobs_before = gap_jobs;
         layout_switch_armed = 1'b1;
-        for (int i = 0; i < 5; i++) begin
-            sequence_write[i] = 1'b1;
-            sequence_address[i] = PANEL_WIDTH + 12'(4 * i);
-            sequence_wdata[i] = second_config[i];
-        end
+        queue_second_config();
         ahb_run(5, 1'b0);
         wait_hclk(WRITE_CROSSING_HCLK);
         if (!so_in_frame || frames_done != request_frame || so_index >= 2 * slice_row_beats)
@@ -2759,11 +2760,7 @@ module vdcm_decoder_tb;
             boundary_before = boundary_jobs;
             previous_before = boundary_previous_jobs;
             layout_switch_armed = 1'b1;
-            for (int i = 0; i < 5; i++) begin
-                sequence_write[i] = 1'b1;
-                sequence_address[i] = PANEL_WIDTH + 12'(4 * i);
-                sequence_wdata[i] = second_config[i];
-            end
+            queue_second_config();
             ahb_run(5, 1'b0);
             wait_hclk(WRITE_CROSSING_HCLK);
             if (change == 0) begin
