@@ -9,17 +9,17 @@ line says otherwise.
 Views
 -----
 
-=================================  ==================================================
-file                               contents
-=================================  ==================================================
-``handoff/vdcm_decoder.lef``       abstract: outline, pins, M1 to M7 blocked over the
-                                   die, VDD and VSS straps on M9
-``handoff/vdcm_decoder_ss.lib``    timing model at SS (0.63 V, 100 C)
-``handoff/vdcm_decoder_tt.lib``    timing model at TT
-``handoff/vdcm_decoder_ff.lib``    timing model at FF
-``handoff/vdcm_decoder_func.sdc``  constraints of the functional mode
-``handoff/vdcm_decoder_shift.sdc`` constraints of scan shift
-=================================  ==================================================
+====================================  ==================================================
+file                                  contents
+====================================  ==================================================
+``handoff/vdcm_decoder.lef``          abstract: outline, pins, M1 to M7 blocked over the
+                                      die, VDD and VSS straps on M9
+``handoff/vdcm_decoder_ss.lib``       timing model at SS (0.63 V, 100 C)
+``handoff/vdcm_decoder_tt.lib``       timing model at TT
+``handoff/vdcm_decoder_ff.lib``       timing model at FF
+``handoff/vdcm_decoder_func.sdc``     constraints of the functional mode
+``handoff/vdcm_decoder_shift.sdc``    constraints of scan shift
+====================================  ==================================================
 
 Each file names the commit of the sources it was built from in its first
 lines. ``make handoff`` writes them again, with the GDS, the final netlist
@@ -39,21 +39,21 @@ Pins
 
 Pins sit on the die edge, from the LEF:
 
-=================================  =====  ======  ========  ==============================
-interface                          edge   pins    layers    span along the edge (um)
-=================================  =====  ======  ========  ==============================
-frame-memory requests (``fm_req``) north  35      M5, M7    2.3 to 21.8 (from west)
-frame-memory responses (``fm_rsp``) north 131     M5, M7    22.4 to 160.8, both sides of
-                                                            ``pt_out_``
-pass-through exit (``pt_out_``)    north  281     M5, M7    51.7 to 111.4, in bit order
-pass-through entry (``pt_in_``)    south  281     M5, M7    51.7 to 111.4, in bit order
-re-encoder pixels (``re_px_``)     south  99      M5, M7    113.7 to 153.9
-re-encoder requests (``re_req_``)  south  17      M5, M7    154.3 to 160.8
-scanout (``so_``)                  east   100     M4, M6    109.2 to 152.0 (from south)
-AHB-Lite (``ahb_``)                west   93      M4        111.3 to 151.5
-clocks, resets, ``scan_en``        west   5       M4        109.6 to 130.3
-scan in and out                    west   32      M6        6.0 to 255.1
-=================================  =====  ======  ========  ==============================
+======================================  =====  ======  ========  ==============================
+interface                               edge   pins    layers    span along the edge (um)
+======================================  =====  ======  ========  ==============================
+frame-memory requests (``fm_req``)      north  35      M5, M7    2.3 to 21.8 (from west)
+frame-memory responses (``fm_rsp``)     north  131     M5, M7    22.4 to 160.8, both sides of
+                                                                 ``pt_out_``
+pass-through exit (``pt_out_``)         north  281     M5, M7    51.7 to 111.4, in bit order
+pass-through entry (``pt_in_``)         south  281     M5, M7    51.7 to 111.4, in bit order
+re-encoder pixels (``re_px_``)          south  99      M5, M7    113.7 to 153.9
+re-encoder requests (``re_req_``)       south  17      M5, M7    154.3 to 160.8
+scanout (``so_``)                       east   100     M4, M6    109.2 to 152.0 (from south)
+AHB-Lite (``ahb_``)                     west   93      M4        111.3 to 151.5
+clocks, resets, ``scan_en``             west   5       M4        109.6 to 130.3
+scan in and out                         west   32      M6        6.0 to 255.1
+======================================  =====  ======  ========  ==============================
 
 Signals use M1 to M7 inside the block, and the LEF blocks M1 to M7 over the
 whole die. ``pt_in_`` and ``pt_out_`` lie under and over the macro spine
@@ -79,8 +79,8 @@ layout's extracted wires (the flow's final reports, one corner a session):
 =====  ======  ==================  =========  ========
 clock  corner  registers (ps)      mean (ps)  skew (ps)
 =====  ======  ==================  =========  ========
-clk    SS      391.2 to 430.9      403.4      39.7
-clk    TT      286.4 to 321.9      298.9      35.6
+clk    SS      391.2 to 430.8      403.4      39.6
+clk    TT      286.4 to 322.0      298.9      35.5
 clk    FF      225.8 to 260.7      240.1      34.9
 hclk   SS      123.7 to 125.0      124.4      1.3
 hclk   TT      87.5 to 89.0        88.2       1.5
@@ -122,22 +122,22 @@ leaves its budget outside. It takes the tree's latest arrival for inputs
 and its earliest for outputs, from the models' clock tree arcs, so it errs
 on the safe side. The worst margins:
 
-=====================  =======================  ==========  ==========
-interface              arc                      SS (ps)     FF (ps)
-=====================  =======================  ==========  ==========
-``fm_rsp_`` in         setup                    123.5       278.1
-``fm_req_ready`` in    setup                    204.3       340.8
-``fm_req_``, ``fm_rsp_ready`` out  output       171.8       332.9
-``pt_in_`` in          setup                    258.6       427.1
-``pt_out_`` out        output                   317.6       459.0
-``re_req_`` in         setup                    182.0       361.0
-``re_px_ready`` in     setup                    211.3       374.5
-``re_`` out            output                   262.0       421.6
-``so_ready`` in        setup                    135.8       311.1
-``so_`` out            output                   216.8       383.1
-AHB in, ``hresetn``    setup                    1,390.8     1,700.8
-AHB out                output                   1,805.9     1,907.3
-=====================  =======================  ==========  ==========
+====================================  ========  ==========  ==========
+interface                             arc       SS (ps)     FF (ps)
+====================================  ========  ==========  ==========
+``fm_rsp_`` in                        setup     128.6       280.9
+``fm_req_ready`` in                   setup     267.2       372.0
+``fm_req_``, ``fm_rsp_ready`` out     output    177.0       336.1
+``pt_in_`` in                         setup     334.5       462.3
+``pt_out_`` out                       output    317.4       461.9
+``re_req_`` in                        setup     183.9       361.9
+``re_px_ready`` in                    setup     212.4       375.9
+``re_`` out                           output    270.5       423.3
+``so_ready`` in                       setup     133.1       309.8
+``so_`` out                           output    225.4       387.2
+AHB in, ``hresetn``                   setup     1,388.6     1,699.9
+AHB out                               output    1,814.9     1,908.6
+====================================  ========  ==========  ==========
 
 ``rst_n`` is asynchronous and bounded inside the block by a maximum delay
 of one ``clk`` period to its synchronizer. ``scan_en`` has no arc in the
@@ -275,7 +275,7 @@ Known limits
   markers lie in rules that the kit's stock blocks break too, as the
   release record lists. The SRAM macros have no GDS, so their cells stay
   empty in the block's GDS and the chip's merge must supply them.
-* Hold inside the block is at least 5.0 ps at FF. A chip-level analysis
+* Hold inside the block is at least 4.8 ps at FF. A chip-level analysis
   that times the block flat, with the chip's own clock tree in front of
   it, can read hold inside the block a few ps worse than the block alone,
   and must then repair it.

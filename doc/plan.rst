@@ -378,7 +378,8 @@ The first synthesis of the complete RTL gave 80,736 cells and 19,055 um2,
 of which 4,128 um2 are the eight macros, against the plan's 46,000 cells.
 ``NUM_DECODERS`` stays at 4, and the planned size is corrected to the
 final layout's. Its netlist has 93,709 placed standard cells of 18,715 um2
-and 33,587 registers, and 81,640 of those cells come from synthesis. By
+and 33,587 registers. Synthesis gives 81,640 cells, and the flow adds
+12,592 and merges or removes 523. By
 unit, with each cell that synthesis leaves without a unit name counted in
 the unit of its nearest named loads (``build/flow/reports/units.rpt``,
 written by ``scripts/report_units.tcl``):
@@ -420,8 +421,8 @@ four-decoder total divided by four, so it also holds a share of 86 cells
 that synthesis made common to two decoders. The
 decoders' registers are the substream funnels that the format's fill
 bound needs, the 8-beat staging FIFO, the BP windows, the block buffer and
-the residual store. Hold repair, the trees and repair buffers, 12,592 cells,
-come after synthesis.
+the residual store. The clock trees, the scan enable tree, hold repair and
+the port and repair buffers are the cells that the flow adds.
 
 Floorplan
 ---------

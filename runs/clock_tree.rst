@@ -66,15 +66,15 @@ first met the leaves. Hold cells also include the kit's HB delay cells, which
 the other repairs may not use. The table is from the placement before the
 macro spacing change (record "Macro spacing"):
 
-====  ===========  ===========  =========================  ============  ==========
-run   hold margin  delay cells  scan order                 hold buffers  chain wire
-====  ===========  ===========  =========================  ============  ==========
-1     15 ps        no           placement                  19,013        89 mm
-2     5 ps         no           placement                  13,874        89 mm
-3     5 ps         yes          placement                  10,425        89 mm
-4     5 ps         yes          leaves in tree order       1,246         142 mm
-5     5 ps         yes          leaves as first met (kept) 2,182         112 mm
-====  ===========  ===========  =========================  ============  ==========
+====  ===========  ===========  ===========================  ============  ==========
+run   hold margin  delay cells  scan order                   hold buffers  chain wire
+====  ===========  ===========  ===========================  ============  ==========
+1     15 ps        no           placement                    19,013        89 mm
+2     5 ps         no           placement                    13,874        89 mm
+3     5 ps         yes          placement                    10,425        89 mm
+4     5 ps         yes          leaves in tree order         1,246         142 mm
+5     5 ps         yes          leaves as first met (kept)   2,182         112 mm
+====  ===========  ===========  ===========================  ============  ==========
 
 In run 3, 9,604 of the 10,425 hold cells stood before shift inputs. On the
 final placement the order took leaf changes from 24,972 to 4,549 and chain

@@ -47,7 +47,7 @@ figure                   SS                FF
 clk insertion delay      401.5 to 444.8    232.0 to 257.7
 clk mean, skew           410.9, 43.3 ps    241.6, 25.7 ps
 hclk insertion delay     122.1 to 123.6    66.0 to 67.6
-port registers of clk    within 12 ps of the mean at both corners
+port registers of clk    within 12 ps      within 12 ps
 =======================  ================  ================
 
 The cells are 97,343 (18,983 um2) with 46.1% LVT, 50.6% RVT and 3.3% SLVT.

@@ -19,17 +19,17 @@ The register count explains the difference. Each slice decoder holds about
 7,600 registers, and every ASAP7 flop has only an inverted output, so each
 also costs an inverter and usually a load mux:
 
-=====================================  =========  =========================================
-storage in one decoder                 registers  set by
-=====================================  =========  =========================================
-substream funnels, 21 + 3 words        1,536      the fill bound 2 x MAXB + 63 of the format
-staging FIFO, 8 beats                  1,024      8 beats outstanding a decoder at 12 bpp
-left BP window, 24 columns x 2 lines   1,248      the 17 left candidates plus the DC column
-block buffer, 2 blocks                 768        two blocks of scanout elasticity
-residual store                         480        a block's residuals for the column stages
-above window, 16 columns               416        the 24-column reach of the above vectors
+=====================================  ===========  =========================================
+storage in one decoder                 registers    set by
+=====================================  ===========  =========================================
+substream funnels, 21 + 3 words        1,536        the fill bound 2 x MAXB + 63 of the format
+staging FIFO, 8 beats                  1,024        8 beats outstanding a decoder at 12 bpp
+left BP window, 24 columns x 2 lines   1,248        the 17 left candidates plus the DC column
+block buffer, 2 blocks                 768          two blocks of scanout elasticity
+residual store                         480          a block's residuals for the column stages
+above window, 16 columns               416          the 24-column reach of the above vectors
 parsers, records, control              about 2,100
-=====================================  =========  =========================================
+=====================================  ===========  =========================================
 
 The rest of the block (fetch, job control, pixel output, crossings, AHB and
 the 562-flop pass-through) adds about 3,100 registers.

@@ -118,3 +118,13 @@ clocks are ideal, so hold is only meaningful from the tree onwards.
      - 0 router markers
      - 163.08 x 261.09
      - 93,709 placed, 18,715 um2
+   * - `Release 1.0 <release_1_0.rst>`_
+     - d1ed61e (commit 1332394)
+     - final, SIGNOFF PASS (``--release``)
+     - 46.7 (sign-off)
+     - 0
+     - 4.8 (FF)
+     - 0
+     - 0
+     - 163.08 x 261.09
+     - 93,709 placed, 18,715 um2
