@@ -1,3 +1,4 @@
+TB_DIR ?= tb
 CHECKS_DIR = $(BUILD)/checks
 CHECK_SEED = 1
 
@@ -30,15 +31,15 @@ RESET_X_DIR = $(CHECKS_DIR)/reset_x
 .PHONY: reset-x reset-x-netlist reset-x-rtl
 reset-x: reset-x-netlist reset-x-rtl
 
-reset-x-netlist: $(RESET_X_NETLIST) tb/reset_x_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
+reset-x-netlist: $(RESET_X_NETLIST) $(TB_DIR)/reset_x_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
 	@mkdir -p $(RESET_X_DIR)
-	$(CHECK_SIM) --top reset_x_tb tb/reset_x_tb.sv $(RESET_X_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) \
+	$(CHECK_SIM) --top reset_x_tb $(TB_DIR)/reset_x_tb.sv $(RESET_X_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) \
 	    > $(RESET_X_DIR)/netlist.log 2>&1 || { tail -n 30 $(RESET_X_DIR)/netlist.log; exit 1; }
 	$(call check_verdict,$(RESET_X_DIR)/netlist.log)
 
-reset-x-rtl: $(RTL_FILES) tb/reset_x_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
+reset-x-rtl: $(RTL_FILES) $(TB_DIR)/reset_x_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
 	@mkdir -p $(RESET_X_DIR)
-	$(CHECK_SIM) --top reset_x_tb tb/reset_x_tb.sv $(RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS) \
+	$(CHECK_SIM) --top reset_x_tb $(TB_DIR)/reset_x_tb.sv $(RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS) \
 	    > $(RESET_X_DIR)/rtl.log 2>&1 || { tail -n 30 $(RESET_X_DIR)/rtl.log; exit 1; }
 	$(call check_verdict,$(RESET_X_DIR)/rtl.log)
 
@@ -55,9 +56,9 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $(SCAN_STITCH_REPORT)
 	$(MAKE) scan-shift-run
 
 # The run alone, on the files as they stand
-scan-shift-run: tb/scan_shift_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
+scan-shift-run: $(TB_DIR)/scan_shift_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
 	@mkdir -p $(SCAN_SHIFT_DIR)
-	$(CHECK_SIM) --top scan_shift_tb tb/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) \
+	$(CHECK_SIM) --top scan_shift_tb $(TB_DIR)/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) \
 	    +chains=$(SCAN_CHAIN_LIST) +stitch_report=$(SCAN_STITCH_REPORT) \
 	    > $(SCAN_SHIFT_DIR)/shift.log 2>&1 || { tail -n 40 $(SCAN_SHIFT_DIR)/shift.log; exit 1; }
 	$(call check_verdict,$(SCAN_SHIFT_DIR)/shift.log)
