@@ -1,3 +1,14 @@
+# LEVELS
+# The released database is built under build/. LEVEL=eco1 builds release
+# 1.1 under build/eco1 from a patched copy of the RTL and bench and the
+# routed 1.0 layout, and reuses every rule below from fill on.
+LEVEL ?= base
+BASE_BUILD := build
+ifeq ($(LEVEL),eco1)
+BUILD := $(BASE_BUILD)/eco1
+TB_DIR := $(BUILD)/src/tb
+endif
+
 include tools/tools.mk
 include tools/checks.mk
 
@@ -11,6 +22,20 @@ FLOW := $(BUILD)/flow
 SYNTH_NETLIST ?= $(BUILD)/synth/vdcm_decoder.v
 SDC ?= constraints/func.sdc
 SIGNOFF_CONFIG := signoff/vdcm_decoder.toml
+ECO_SIGNOFF_CONFIG := signoff/vdcm_decoder_eco1.toml
+SIGNOFF_NAME := vdcm_decoder
+HANDOFF_FOLDER := handoff
+BITSLICE_SITES := $(FLOW)/bitslice_sites.tsv
+FLOORPLAN_DB := $(FLOW)/8_resize.odb
+
+ifeq ($(LEVEL),eco1)
+RTL_FILES = $(sort $(wildcard $(BUILD)/src/rtl/*.v))
+SIGNOFF_CONFIG := signoff/vdcm_decoder_eco1.toml
+SIGNOFF_NAME := vdcm_decoder_eco1
+HANDOFF_FOLDER := handoff_1_1
+BITSLICE_SITES := $(BASE_BUILD)/flow/bitslice_sites.tsv
+FLOORPLAN_DB := $(FLOW)/final.odb
+endif
 
 export FLOW_DIR := $(abspath $(FLOW))
 export FLOW_NETLIST := $(abspath $(SYNTH_NETLIST))
@@ -24,7 +49,7 @@ COMMON := flow/common.tcl flow/config.tcl
 # alone: the sums file is rewritten only when its text differs. It holds
 # the hashes without the file names, so a build folder of another name
 # reuses the stages.
-$(FLOW)/%.sums: FORCE
+%.sums: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) | cut -d ' ' -f 1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -37,6 +62,18 @@ define run_stage
 	    || { tail -n 40 $(FLOW)/logs/$(notdir $(basename $@)).log; exit 1; }
 endef
 
+# ROUTING STAGES
+# Each keeps its wall time and peak memory beside its log.
+define run_timed_stage
+	@mkdir -p $(FLOW)/logs
+	@echo "stage $(notdir $(basename $@))"
+	/usr/bin/time -f "%e s wall, %M kB peak" -o $(FLOW)/logs/$(notdir $(basename $@)).time \
+	    $(PNR) $(1) > $(FLOW)/logs/$(notdir $(basename $@)).log 2>&1 \
+	    || { tail -n 40 $(FLOW)/logs/$(notdir $(basename $@)).log; exit 1; }
+	@cat $(FLOW)/logs/$(notdir $(basename $@)).time
+endef
+
+ifneq ($(LEVEL),eco1)
 # STAGES
 $(FLOW)/1_floorplan.sums: flow/floorplan.tcl $(COMMON) $(SYNTH_NETLIST) $(SDC)
 $(FLOW)/1_floorplan.odb: $(FLOW)/1_floorplan.sums
@@ -83,21 +120,6 @@ $(FLOW)/place_report.done: $(FLOW)/place_report.sums
 	$(call run_stage,flow/report_place.tcl)
 	@touch $@
 
-$(FLOW)/place_ir.sums: flow/ir_estimate.tcl $(COMMON) $(FLOW)/9_detail_place.odb
-$(FLOW)/place_ir.done: $(FLOW)/place_ir.sums
-	$(call run_stage,flow/ir_estimate.tcl)
-	@touch $@
-
-# ROUTING STAGES
-# Each keeps its wall time and peak memory beside its log.
-define run_timed_stage
-	@mkdir -p $(FLOW)/logs
-	@echo "stage $(notdir $(basename $@))"
-	/usr/bin/time -f "%e s wall, %M kB peak" -o $(FLOW)/logs/$(notdir $(basename $@)).time \
-	    $(PNR) $(1) > $(FLOW)/logs/$(notdir $(basename $@)).log 2>&1 \
-	    || { tail -n 40 $(FLOW)/logs/$(notdir $(basename $@)).log; exit 1; }
-	@cat $(FLOW)/logs/$(notdir $(basename $@)).time
-endef
 
 $(FLOW)/10_clock_tree.sums: flow/clock_tree.tcl $(COMMON) $(FLOW)/9_detail_place.odb $(SDC) $(FLOW_SHIFT_SDC)
 $(FLOW)/10_clock_tree.odb: $(FLOW)/10_clock_tree.sums
@@ -112,6 +134,61 @@ $(FLOW)/12_detail_route.sums: flow/detail_route.tcl $(COMMON) $(FLOW)/11_global_
 $(FLOW)/12_detail_route.odb: $(FLOW)/12_detail_route.sums
 	$(call run_timed_stage,flow/detail_route.tcl)
 
+else
+# ECO STAGES
+# The cones of the new registers are copied from the resynthesized RTL into
+# the routed 1.0 layout, and only the nets that changed are routed again.
+# The route stage saves its database under the name that the fill stage
+# reads, so fill, repair, extraction, reports and views are those of 1.0.
+export ECO_START_DB := $(abspath $(BASE_BUILD)/flow/final.odb)
+export ECO_START_CHAINS := $(abspath $(BASE_BUILD)/flow/scan_chains_clock_tree.tsv)
+export ECO_START_CHAIN_REPORT := $(abspath $(BASE_BUILD)/flow/reports/scan_chains_clock_tree.rpt)
+export ECO_PATCH := $(abspath $(FLOW)/patch.tsv)
+CELL_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+    asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeram_256x64.lef)
+
+# The patched copy comes from make eco-sources at the base level.
+$(SYNTH_NETLIST): $(BUILD)/src/patched
+
+$(FLOW)/patch.tsv: $(BASE_BUILD)/synth/vdcm_decoder.v $(SYNTH_NETLIST) scripts/eco_cone.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_cone.py --base $(BASE_BUILD)/synth/vdcm_decoder.v --new $(SYNTH_NETLIST) \
+	    $(addprefix --lef ,$(CELL_LEFS)) --expect-registers 2 --outputs ahb_hreadyout ahb_hresp --out $@
+
+$(FLOW)/20_change.sums: eco/change.tcl $(COMMON) $(FLOW)/patch.tsv $(ECO_START_DB) $(ECO_START_CHAINS) $(ECO_START_CHAIN_REPORT)
+$(FLOW)/20_change.odb: $(FLOW)/20_change.sums
+	$(call run_stage,eco/change.tcl)
+$(FLOW)/scan_chains_clock_tree.tsv $(FLOW)/reports/scan_chains_clock_tree.rpt: $(FLOW)/20_change.odb ;
+
+# The IR estimate reads its layout by the placed stage's name. Here that is
+# the final layout, whose grid gives the feed points.
+$(FLOW)/9_detail_place.odb: $(FLOW)/final.odb
+	cp $< $@
+
+$(FLOW)/12_detail_route.sums: eco/route.tcl $(COMMON) $(FLOW)/20_change.odb $(SDC) $(FLOW_SHIFT_SDC)
+$(FLOW)/12_detail_route.odb: $(FLOW)/12_detail_route.sums
+	$(call run_timed_stage,eco/route.tcl)
+
+
+# What the change moved: nets by class against the 1.0 layout, and a close
+# view of the new cells and their nets beside the AHB pins
+$(FLOW)/reports/route_changes.rpt: $(ECO_START_DB:.odb=.def) $(FLOW)/final.def $(FLOW)/20_change.odb scripts/compare_routes.py
+	python3 scripts/compare_routes.py --before $(ECO_START_DB:.odb=.def) --after $(FLOW)/final.def \
+	    --changed $(FLOW)/changed_nets.txt --report $@
+
+$(FLOW)/eco_region.png: $(FLOW)/final.def scripts/layout_image.tcl
+	IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_FILE=$(abspath $@) IMAGE_AREA="0 114 12 130" \
+	    IMAGE_SELECT="eco1_* u_ahb_registers.ahb_hre*" QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash -threads $(THREADS) -exit scripts/layout_image.tcl > $(FLOW)/logs/image_region.log 2>&1
+
+LEVEL_FINAL := $(FLOW)/reports/route_changes.rpt $(FLOW)/eco_region.png
+endif
+
+$(FLOW)/place_ir.sums: flow/ir_estimate.tcl $(COMMON) $(FLOW)/9_detail_place.odb
+$(FLOW)/place_ir.done: $(FLOW)/place_ir.sums
+	$(call run_stage,flow/ir_estimate.tcl)
+	@touch $@
+
 $(FLOW)/13_fill.sums: flow/fill.tcl $(COMMON) $(FLOW)/12_detail_route.odb
 $(FLOW)/13_fill.odb: $(FLOW)/13_fill.sums
 	$(call run_timed_stage,flow/fill.tcl)
@@ -119,12 +196,14 @@ $(FLOW)/13_fill.def: $(FLOW)/13_fill.odb ;
 
 # EXTRACTION
 # Timing, repair and the hand-off views read parasitics extracted from the
-# DEF of a routed stage as sign-off extracts them (tools/README.rst).
+# DEF of a routed stage as sign-off extracts them (tools/README.rst). The
+# SPEF's date is fixed, so that a rebuild repeats it byte for byte.
 define run_extract
 	@echo "extract $(1)"
 	EXTRACT_DEF=$(FLOW_DIR)/$(1).def EXTRACT_SPEF=$(FLOW_DIR)/$(1).spef \
 	    $(EXTRACT) flow/extract.tcl > $(FLOW)/logs/extract_$(1).log 2>&1 \
 	    || { tail -n 20 $(FLOW)/logs/extract_$(1).log; exit 1; }
+	python3 scripts/spef_fixed_date.py $(FLOW)/$(1).spef
 endef
 
 $(FLOW)/13_fill_extract.sums: flow/extract.tcl $(COMMON) $(FLOW)/13_fill.odb
@@ -140,7 +219,7 @@ $(FLOW)/final.odb: $(FLOW)/15_final.sums
 	$(call run_timed_stage,flow/final.tcl)
 $(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/final.odb ;
 
-$(FLOW)/final_extract.sums: flow/extract.tcl $(COMMON) $(FLOW)/final.odb
+$(FLOW)/final_extract.sums: flow/extract.tcl scripts/spef_fixed_date.py $(COMMON) $(FLOW)/final.odb
 $(FLOW)/final.spef: $(FLOW)/final_extract.sums
 	$(call run_extract,final)
 
@@ -199,6 +278,9 @@ $(FLOW)/reports/hold_cells_final.rpt: $(FLOW)/final.odb $(FLOW)/final.spef scrip
 HANDOFF := $(BUILD)/handoff
 HANDOFF_RAW := $(HANDOFF)/raw
 HANDOFF_SOURCES := rtl constraints flow tools/synth.tcl tools/tools.mk
+ifeq ($(LEVEL),eco1)
+HANDOFF_SOURCES += eco/rtl.patch eco/change.tcl eco/route.tcl scripts/eco_cone.py
+endif
 HANDOFF_VIEWS := vdcm_decoder.lef vdcm_decoder_ss.lib vdcm_decoder_tt.lib vdcm_decoder_ff.lib \
     vdcm_decoder_func.sdc vdcm_decoder_shift.sdc
 handoff_commit = $(shell git log -1 --format=%H -- $(HANDOFF_SOURCES) 2>/dev/null)$(if \
@@ -230,8 +312,8 @@ handoff: $(addprefix $(HANDOFF_RAW)/,$(HANDOFF_VIEWS)) $(FLOW)/final.gds scripts
 	cat $(HANDOFF)/SHA256SUMS
 
 handoff-commit: handoff
-	@mkdir -p handoff
-	cp $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) handoff/
+	@mkdir -p $(HANDOFF_FOLDER)
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(HANDOFF_FOLDER)/
 
 # CHECKS AND PICTURES
 # The bit-slice check runs on the placed database and again on the routed one.
@@ -240,7 +322,7 @@ $(FLOW)/bitslice.check: $(FLOW)/9_detail_place.odb scripts/check_bitslice.tcl
 	    $(PNR) scripts/check_bitslice.tcl 2>&1 | tee $@.log
 	@touch $@
 
-$(FLOW)/bitslice_routed.check: $(FLOW)/final.odb scripts/check_bitslice.tcl
+$(FLOW)/bitslice_routed.check: $(FLOW)/final.odb $(BITSLICE_SITES) scripts/check_bitslice.tcl
 	$(MAKE) check-bitslice-routed
 	@touch $@
 
@@ -289,18 +371,31 @@ eco: $(FLOW)/14_eco.odb
 gds: $(FLOW)/final.gds
 bitslice-check-routed: $(FLOW)/bitslice_routed.check
 final: $(FLOW)/final.odb $(FLOW)/final.gds final-reports $(FLOW)/routed_small.png $(FLOW)/bitslice_routed.check \
-    $(FLOW)/reports/units.rpt $(FLOW)/reports/hold_cells_final.rpt
+    $(FLOW)/reports/units.rpt $(FLOW)/reports/hold_cells_final.rpt $(LEVEL_FINAL)
 FORCE:
 
 # SIGN-OFF
 # Rebuilds the block to GDS from a clean checkout, runs the project's own
 # checks on the final views, then the sign-off command.
-SIGNOFF_OUT := $(BUILD)/signoff/vdcm_decoder
+SIGNOFF_OUT := $(BASE_BUILD)/signoff/$(SIGNOFF_NAME)
 SIGNOFF_FLAGS ?=                      # --record renews runs/signoff.csv from this run
 
-.PHONY: signoff
-signoff: final handoff $(FLOW)/power_sources.toml
-	$(MAKE) check-power-sources check-vt-final check-floorplan check-port-budgets reset-x scan-shift
+.PHONY: signoff signoff-level
+ifeq ($(LEVEL),eco1)
+LEVEL_CHECKS := check-power-sources check-vt-final check-floorplan check-port-budgets check-chain-balance reset-x
+signoff: signoff-level
+else
+LEVEL_CHECKS := check-power-sources check-vt-final check-floorplan check-port-budgets check-chain-balance reset-x scan-shift
+
+# Release 1.0, then the ECO of release 1.1 on its database
+signoff:
+	$(MAKE) signoff-level
+	$(MAKE) eco-sources
+	$(MAKE) LEVEL=eco1 signoff-level
+endif
+
+signoff-level: final handoff $(FLOW)/power_sources.toml
+	$(MAKE) $(LEVEL_CHECKS)
 	$(MAKE) reset-x-netlist RESET_X_NETLIST=$(FLOW)/final.v
 	$(MAKE) scan-shift-final
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
@@ -310,7 +405,7 @@ signoff: final handoff $(FLOW)/power_sources.toml
 # make signoff calls them once the layout is built, and sign-off's fault
 # entries run them again on damaged copies.
 .PHONY: check-power-sources check-vt-final check-bitslice-routed check-floorplan-built check-port-budgets \
-    scan-shift-final damage-db
+    check-chain-balance scan-shift-final damage-db
 check-power-sources:
 	@cmp $(FLOW)/power_sources.toml signoff/vdcm_decoder.sources.toml \
 	    || { echo "FAIL power sources: the committed feed points differ from the grid; run make power-sources"; exit 1; }
@@ -321,16 +416,22 @@ check-vt-final:
 	python3 scripts/check_vt_share.py $(FLOW)/final.def | tee $(BUILD)/checks/vt_share_final.rpt
 
 check-bitslice-routed:
-	CHECK_DB=$(FLOW_DIR)/final.odb CHECK_SITES=$(FLOW_DIR)/bitslice_sites.tsv \
+	CHECK_DB=$(FLOW_DIR)/final.odb CHECK_SITES=$(abspath $(BITSLICE_SITES)) \
 	    $(PNR) scripts/check_bitslice.tcl 2>&1 | tee $(FLOW)/bitslice_routed.check.log
 
 check-floorplan-built:
-	CHECK_DB=$(FLOW_DIR)/8_resize.odb $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/logs/check_floorplan.log
+	CHECK_DB=$(abspath $(FLOORPLAN_DB)) $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/logs/check_floorplan.log
 
 check-port-budgets:
 	@mkdir -p $(BUILD)/checks
 	python3 scripts/check_port_budgets.py $(foreach corner,ss ff,$(HANDOFF)/vdcm_decoder_$(corner).lib) \
 	    | tee $(BUILD)/checks/port_budgets.rpt
+
+# The clk chains as the clock tree stage cut them, against a spread of two leaves
+CHAIN_LIST ?= $(FLOW)/scan_chains_clock_tree.tsv
+check-chain-balance:
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/check_chain_balance.py $(CHAIN_LIST) | tee $(BUILD)/checks/chain_balance.rpt
 
 # The scan shift on the netlist that ships, after the trees, repair and the
 # ECO, with the chains as the clock tree stage ordered them
@@ -342,34 +443,65 @@ scan-shift-final:
 damage-db:
 	DAMAGE_DB=$(abspath $(DAMAGE_DB)) $(PNR) $(DAMAGE_SCRIPT)
 
+# RELEASE 1.1 SOURCES
+# The patched copy of the RTL and bench that LEVEL=eco1 builds from
+ECO_SRC := $(BASE_BUILD)/eco1/src
+
+ifneq ($(LEVEL),eco1)
+$(BASE_BUILD)/eco1/src.sums: eco/rtl.patch eco/tb.patch $(RTL_FILES) tb/vdcm_decoder_tb.sv tb/reset_x_tb.sv tb/scan_shift_tb.sv
+$(ECO_SRC)/patched: $(BASE_BUILD)/eco1/src.sums
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	cd $(ECO_SRC) && patch -p1 -s --no-backup-if-mismatch < $(abspath eco/rtl.patch)
+	cd $(ECO_SRC) && { test ! -s $(abspath eco/tb.patch) || patch -p1 -s --no-backup-if-mismatch < $(abspath eco/tb.patch); }
+	touch $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/patched
+endif
+
 # CI
 # The bench with its coverage and mutants, the flow through global placement
 # and scan stitching, equivalence of that netlist, the early sign-off on its
 # DEF, the floorplan and scan check, and the reset-from-X and scan-shift
-# simulations. The bench run goes alongside the flow, with which it shares no
-# file, to keep CI near 20 minutes.
+# simulations. Release 1.1 adds its bench on the patched copy and the early
+# sign-off of its resynthesized netlist. The bench runs go alongside the
+# flow, with which they share no file, to keep CI near 20 minutes.
 CI_BENCH_OUT := $(BUILD)/signoff-ci-bench
 CI_EARLY_OUT := $(BUILD)/signoff-ci-early
+CI_ECO_BENCH_OUT := $(BUILD)/signoff-ci-eco1-bench
+CI_ECO_EARLY_OUT := $(BUILD)/signoff-ci-eco1-early
 
 ci:
 	@mkdir -p $(BUILD)
+	$(MAKE) eco-sources
 	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out $(CI_BENCH_OUT) \
 	    > $(BUILD)/signoff-ci-bench.log 2>&1 & bench=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 2 --only lock,design,bench --out $(CI_ECO_BENCH_OUT) \
+	    > $(BUILD)/signoff-ci-eco1-bench.log 2>&1 & eco_bench=$$!; \
 	flow_status=0; \
 	$(MAKE) place-global && $(MAKE) equivalence NETLIST=$(FLOW)/8_resize.v \
 	    && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW)/8_resize.def --out $(CI_EARLY_OUT) \
 	    && $(MAKE) check-floorplan && $(MAKE) reset-x scan-shift || flow_status=$$?; \
+	eco_status=0; \
+	$(MAKE) LEVEL=eco1 synth && $(MAKE) LEVEL=eco1 reset-x \
+	    && signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --early $(BASE_BUILD)/eco1/synth/vdcm_decoder.v \
+	    --out $(CI_ECO_EARLY_OUT) || eco_status=$$?; \
 	bench_status=0; wait $$bench || bench_status=$$?; \
+	eco_bench_status=0; wait $$eco_bench || eco_bench_status=$$?; \
 	tail -n 25 $(BUILD)/signoff-ci-bench.log; \
+	tail -n 8 $(BUILD)/signoff-ci-eco1-bench.log; \
 	echo "bench and mutants: exit $$bench_status; flow, equivalence, early sign-off, floorplan check: exit $$flow_status"; \
-	test $$bench_status -eq 0 && test $$flow_status -eq 0
+	echo "release 1.1 bench: exit $$eco_bench_status; its synthesis, reset from X and early sign-off: exit $$eco_status"; \
+	test $$bench_status -eq 0 && test $$flow_status -eq 0 && test $$eco_bench_status -eq 0 && test $$eco_status -eq 0
 
 .PHONY: vt-share
 vt-share: $(FLOW)/9_detail_place.def scripts/check_vt_share.py
 	@mkdir -p $(BUILD)/checks
 	python3 scripts/check_vt_share.py $< | tee $(BUILD)/checks/vt_share.rpt
 
-check-floorplan: $(FLOW)/8_resize.odb scripts/check_floorplan.tcl
+check-floorplan: $(FLOORPLAN_DB) scripts/check_floorplan.tcl
 	$(MAKE) check-floorplan-built
 
 clean-flow:

@@ -113,7 +113,7 @@ foreach inst $instances {
         continue
     }
     set kind($name) logic
-    if {![regexp {^_\d+_$} $name] && [unit_of $name] eq ""} {
+    if {![regexp {^(_\d+_|eco1_\d+)$} $name] && [unit_of $name] eq ""} {
         lappend unclassified "$name ($master_name): neither a generated name nor a flow prefix"
     }
     lappend logic_cells $name

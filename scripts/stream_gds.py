@@ -60,10 +60,15 @@ if empty:
 
 # WRITE
 # Only the design's own tree goes out: the GDS libraries' other cells stay behind.
+# The library and cell time stamps are written as zero, so a rebuild from the
+# same DEF gives the same bytes and the release SHA-256 can be checked.
 streamed = db.Layout()
 streamed.dbu = layout.dbu
 streamed.create_cell(top.name).copy_tree(top)
-streamed.write(args.out)
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+streamed.write(args.out, save_options)
 
 shapes = {}
 for index in streamed.layer_indexes():

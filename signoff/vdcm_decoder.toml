@@ -1,4 +1,5 @@
 include = ["signoff/vdcm_decoder.limits.toml", "signoff/vdcm_decoder.sources.toml"]
+patience = 3                       # the timing audit of one mode at SS took 34 minutes here and 51 to over 60 on a busier machine
 design = "design.json"
 
 [files]
@@ -168,3 +169,10 @@ build = "python3 tests/faults/slow_port_arc.py build/handoff/vdcm_decoder_ss.lib
 command = "make check-port-budgets"
 says = "misses its 450 ps budget"
 needs = ["build/handoff/vdcm_decoder_ss.lib", "build/handoff/vdcm_decoder_ff.lib"]
+
+[[fault]]
+name = "scan_chains_unbalanced"
+build = "python3 tests/faults/unbalance_chains.py build/flow/scan_chains_clock_tree.tsv"
+command = "make check-chain-balance"
+says = "FAIL chain balance"
+needs = ["build/flow/scan_chains_clock_tree.tsv"]
