@@ -27,6 +27,7 @@ SIGNOFF_NAME := vdcm_decoder
 HANDOFF_FOLDER := handoff
 BITSLICE_SITES := $(FLOW)/bitslice_sites.tsv
 FLOORPLAN_DB := $(FLOW)/8_resize.odb
+FLOORPLAN_STAGE := placed
 
 ifeq ($(LEVEL),eco1)
 RTL_FILES = $(sort $(wildcard $(BUILD)/src/rtl/*.v))
@@ -35,6 +36,7 @@ SIGNOFF_NAME := vdcm_decoder_eco1
 HANDOFF_FOLDER := handoff_1_1
 BITSLICE_SITES := $(BASE_BUILD)/flow/bitslice_sites.tsv
 FLOORPLAN_DB := $(FLOW)/final.odb
+FLOORPLAN_STAGE := routed
 endif
 
 export FLOW_DIR := $(abspath $(FLOW))
@@ -148,7 +150,7 @@ CELL_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_22
     asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeram_256x64.lef)
 
 # The patched copy comes from make eco-sources at the base level.
-$(SYNTH_NETLIST): $(BUILD)/src/patched
+$(SYNTH_NETLIST): | $(BUILD)/src/patched
 
 $(FLOW)/patch.tsv: $(BASE_BUILD)/synth/vdcm_decoder.v $(SYNTH_NETLIST) scripts/eco_cone.py
 	@mkdir -p $(@D)
@@ -420,7 +422,7 @@ check-bitslice-routed:
 	    $(PNR) scripts/check_bitslice.tcl 2>&1 | tee $(FLOW)/bitslice_routed.check.log
 
 check-floorplan-built:
-	CHECK_DB=$(abspath $(FLOORPLAN_DB)) $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/logs/check_floorplan.log
+	CHECK_DB=$(abspath $(FLOORPLAN_DB)) CHECK_STAGE=$(FLOORPLAN_STAGE) $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/logs/check_floorplan.log
 
 check-port-budgets:
 	@mkdir -p $(BUILD)/checks

@@ -2,6 +2,10 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 
 read_db $::env(CHECK_DB)
 
+# On a routed layout the hold-buffer strips are gone and the chains are those
+# that the clock tree stage cut, which check_chain_balance.py bounds.
+set routed [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "routed"}]
+
 set results {}
 proc result {item faults detail} {
     if {[llength $faults] > 0} {
@@ -94,10 +98,14 @@ foreach blockage [[block] getBlockages] {
         incr strips
     }
 }
-if {$strips != [llength $boxes]} {
-    lappend faults "$strips hold-buffer strips for [llength $boxes] macros"
+if {$routed} {
+    result keep-outs $faults "rows clear of a $macro_halo um halo around every macro; the hold-buffer strips end at detailed placement and are not checked here"
+} else {
+    if {$strips != [llength $boxes]} {
+        lappend faults "$strips hold-buffer strips for [llength $boxes] macros"
+    }
+    result keep-outs $faults "rows clear of a $macro_halo um halo around every macro, one hold-buffer strip on each pin edge"
 }
-result keep-outs $faults "rows clear of a $macro_halo um halo around every macro, one hold-buffer strip on each pin edge"
 
 # PINS
 set sides {}
@@ -179,17 +187,22 @@ set faults {}
 if {$max_routing_layer ne "M7"} {
     lappend faults "the flow routes signals up to $max_routing_layer"
 }
+set decoder [odb::dbWireDecoder]
+set top_level [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
 foreach net [[block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[[$shape getTechLayer] getRoutingLevel] > [[[ord::get_db_tech] findLayer M7] getRoutingLevel]} {
-                lappend faults "[$net getName] has wiring on [[$shape getTechLayer] getName]"
-                break
-            }
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+            lappend faults "[$net getName] has wiring on [$layer getName]"
+            break
         }
     }
 }
@@ -295,11 +308,11 @@ dict for {domain counts} $lengths {
     if {$domain eq $main_clock_port && [llength $counts] != $scan_chains_main} {
         lappend faults "[llength $counts] chains on $domain, not $scan_chains_main"
     }
-    if {$domain eq $main_clock_port && [lindex $counts end] - [lindex $counts 0] > 1} {
+    if {!$routed && $domain eq $main_clock_port && [lindex $counts end] - [lindex $counts 0] > 1} {
         lappend faults "chains on $domain are not balanced"
     }
 }
-result scan $faults "$chain_count chains: [join $summary {, }]"
+result scan $faults "$chain_count chains: [join $summary {, }][expr {$routed ? {; balance left to check_chain_balance.py} : {}}]"
 
 # VERDICT
 set failed 0
