@@ -232,7 +232,7 @@ column.
        corrected size was not backed by unit.
      - minor
      - Kept at four decoders. The final netlist's cells, area and registers
-       by unit are in the specification (doc/plan.rst, Size).
+       by unit are in the specification (section Size).
      - ``build/flow/reports/units.rpt`` of the release layout
    * - C7
      - The signed-off run used the bench before its last step, and its
@@ -241,3 +241,87 @@ column.
      - A whole sign-off of the release candidate from a clean clone, with
        the record compared.
      - run record "Release 1.0"
+
+Release 1.1 review
+------------------
+
+A review of the release 1.1 plan, the AHB-Lite ERROR response made as an
+ECO on the routed 1.0 layout, found the cases below, and the plan was
+changed as stated. ``+test=bus_error`` is a run of the release 1.1 bench,
+and the ECO netlist is the final netlist of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A write to 0x100 in C0, and a fabric reset with ``hresetn`` falling
+       in C1, the first ERROR cycle. A plain synchronous reset set both
+       flops to (1, 0) at the end of C1, so the master saw a one-cycle
+       ERROR and then OKAY.
+     - serious
+     - Under reset ``hreadyout`` goes high and ``hresp`` takes ``hresp``
+       and not ``hreadyout``, so a response in its first cycle keeps its
+       second. The interface specification states the one cycle in which
+       ``hreadyout`` can be low with ``hresetn`` low. Forcing ``hreadyout``
+       high combinationally from ``hresetn`` is not possible either,
+       because a path from an input with a 2.0 ns budget to an output with
+       a 2.0 ns budget leaves nothing of the 4.0 ns period.
+     - ``+test=bus_error`` (``hresetn`` falling in each cycle of a
+       response), reset from X on the ECO netlist
+   * - E2
+     - The two outputs would start switching with no port buffer, which
+       sign-off's electrical check fails. The plan assumed that the flow
+       had left the constant ports without one.
+     - serious
+     - On the 1.0 layout each port already has a BUFx2 port buffer by its
+       pin, fed from a tie cell. The ECO keeps both buffers, drives them
+       from the new flops and removes the tie cells, so no port buffer is
+       added.
+     - sign-off's electrical check on the ECO layout
+   * - E3
+     - Committing the 1.1 views over 1.0's makes the 1.0 level fail its
+       rebuilt check.
+     - serious
+     - 1.0's views stay in ``handoff/``. 1.1's go in ``handoff_1_1/``,
+       which only the ECO's sign-off configuration names.
+     - ``make signoff`` passing at both levels in one run (run record
+       "Release 1.1")
+   * - E4
+     - A goal for rerouted nets counted from the nets that the change
+       touches would be exceeded, and clock wires could move unseen.
+     - serious
+     - Only the nets whose pins changed lose their wires. The goal of 55
+       comes from a trial, 49 nets with an allowance of 6. The run record
+       lists the rerouted nets by class, with the ``clk`` and ``hclk``
+       slack before and after.
+     - run record "Bus error ECO", sign-off's frozen and slack checks
+   * - e1
+     - ``ahb_hreadyout`` returns to the block as ``ahb_hready`` through the
+       fabric's multiplexer, a loop within one ``hclk`` period that the
+       port budgets do not describe.
+     - minor
+     - The integration notes state the loop and the block's share of it.
+     - integration notes, section Release 1.1
+   * - e2
+     - The plan had the master cancel a pending transfer during the first
+       ERROR cycle. Under AHB-Lite it does so in the second, after it has
+       seen the first.
+     - minor
+     - Text corrected. The slave is unaffected, because it samples no
+       transfer in the first cycle.
+     - ``+test=bus_error`` (the pending transfer turned into IDLE in the
+       second cycle)
+   * - e3
+     - New flops stitched at the end of chain 15 change the function of
+       ``scan_out[15]`` in the views and in the chain listing.
+     - minor
+     - The change stage writes the new chain listing and stitch report,
+       and the scan shift of the ECO netlist reads them.
+     - ``make LEVEL=eco1 scan-shift-final``, sign-off fault
+       ``eco_scan_chain_cut``

@@ -4,7 +4,8 @@ Integration notes
 ``vdcm_decoder`` is one flat hard block of 163.080 x 261.090 um. These are
 the rules that the chip around it must keep, and what it delivers. The
 figures come from the layout of run "Release 1.0" (``runs/``), unless a
-line says otherwise.
+line says otherwise. Release 1.1 changes only the AHB-Lite response, and
+section Release 1.1 lists what differs.
 
 Views
 -----
@@ -143,8 +144,9 @@ AHB out                               output    1,814.9     1,908.6
 of one ``clk`` period to its synchronizer. ``scan_en`` has no arc in the
 functional mode, where it is held at 0. 21 AHB inputs (``ahb_hsize``,
 ``ahb_hburst``, ``ahb_hprot``, ``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and
-``ahb_hwdata[31:24]``) and ``fm_rsp_last`` are not read, and ``ahb_hreadyout`` and ``ahb_hresp`` are
-constant, so these have no arc.
+``ahb_hwdata[31:24]``) and ``fm_rsp_last`` are not read, so these have no
+arc. In release 1.0 ``ahb_hreadyout`` and ``ahb_hresp`` are constant and
+have no arc either.
 
 The pass-through takes exactly two ``clk`` cycles from ``pt_in_`` to
 ``pt_out_``.
@@ -184,7 +186,7 @@ stop, clear ``CONTROL.enable``: the frame in flight finishes.
 Re-encoder bounds at 1440 x 3200 and 144 Hz
 -------------------------------------------
 
-The bounds of the specification (doc/interface.rst, Re-encoder jobs), for
+The bounds of the interface specification (section Re-encoder jobs), for
 slices of ``W`` = 360 by ``H`` = 20 (the reset value of
 ``SLICE_HEIGHT``), a frame-memory round trip ``R`` of 80 cycles (the most
 that sustained scanout at 12 bpp allows) and the decoder latency ``P`` of
@@ -279,3 +281,98 @@ Known limits
   that times the block flat, with the chip's own clock tree in front of
   it, can read hold inside the block a few ps worse than the block alone,
   and must then repair it.
+
+Release 1.1
+-----------
+
+Release 1.1 answers a transfer to an unlisted address, and a write to a
+read-only register, with the AHB-Lite ERROR response (interface
+specification, section Bus responses). We made it as an ECO on the routed
+1.0 layout. It adds 29 cells beside the AHB pins on the west edge and
+removes two tie cells, and no other cell moves. The outline, the pins and
+their order, and the port budgets are those given above, and the clock
+trees differ only by the two new ``hclk`` sinks. The figures in this
+section come from the release 1.1 layout.
+
+Ports
+~~~~~
+
+* ``ahb_hreadyout`` and ``ahb_hresp`` come from flops on ``hclk``, reset
+  synchronously by ``hresetn``, and leave through the port buffers that
+  held them constant in 1.0. Both now have a clock-to-output arc in the
+  Liberty models and are timed against the 2.0 ns AHB output budget.
+* Every other port is as in 1.0.
+
+The worst margins of the AHB ports against their budgets, from the release
+1.1 Liberty models, are below. The other interfaces keep their 1.0 margins
+to within 0.1 ps.
+
+====================================  ========  ==========  ==========
+interface                             arc       SS (ps)     FF (ps)
+====================================  ========  ==========  ==========
+AHB in, ``hresetn``                   setup     1,380.2     1,695.5
+AHB out                               output    1,814.9     1,908.1
+====================================  ========  ==========  ==========
+
+The hready loop
+~~~~~~~~~~~~~~~
+
+The fabric's multiplexer returns ``ahb_hreadyout`` to the block as
+``ahb_hready``. One ``hclk`` period of 4.0 ns must therefore hold the
+block's clock-to-output, the multiplexer with its wires, and the block's
+setup on ``ahb_hready``. The block's share, from the release 1.1 Liberty
+models at 4 fF load and the smallest input slew of their tables:
+
+======  =============================  =======================  =============
+corner  ``hclk`` to ``ahb_hreadyout``  ``ahb_hready`` setup     block's share
+======  =============================  =======================  =============
+SS      0.21 to 0.22 ns                0.47 ns rising,          about 0.70 ns
+                                       0.42 ns falling
+FF      0.12 ns                        0.22 ns rising,          about 0.34 ns
+                                       0.20 ns falling
+======  =============================  =======================  =============
+
+At SS this leaves about 3.3 ns for the multiplexer and its wires. The
+master and the other slaves take the same HREADY, so their setup must also
+fit after the multiplexer. The loop is a chip-level path, and the chip
+should time it from the Liberty models. The two 2.0 ns port budgets alone
+do not describe it, because an output that used its whole budget and an
+input that arrived at the end of its own would leave nothing of the period.
+
+Views
+~~~~~
+
+Release 1.1's views are in ``handoff_1_1/``, under the same file names as
+release 1.0's: the abstract LEF, the Liberty models at SS, TT and FF, and
+the SDC of ``func`` and ``shift``. ``make LEVEL=eco1 handoff`` builds them
+into ``build/eco1/handoff/`` and ``make LEVEL=eco1 handoff-commit`` copies
+them. Release 1.0's views stay in ``handoff/``, and each release's sign-off
+compares its own folder with its rebuild. The LEF is that of 1.0 apart
+from the commit in its header.
+
+The GDS is now written with zero time stamps and the SPEF with a fixed
+date, so the SHA-256 of both repeats on a rebuild. The release record
+lists them with the SHA-256 of the final netlist.
+
+Scan and timing
+~~~~~~~~~~~~~~~
+
+The two response flops are stitched at the end of chain 15, ahead of its
+scan-out port buffer. Chain 15 now has 237 flops, and ``scan_out[15]``
+comes from the new last flop, ``u_ahb_registers.ahb_hresp``. A full shift
+still takes 2,237 cycles.
+
+Timing in the flow's final reports is that of 1.0, apart from the two new
+sinks on the ``hclk`` tree:
+
+==============================  ============  ============
+figure                          release 1.0   release 1.1
+==============================  ============  ============
+func setup at SS                +46.7 ps      +46.7 ps
+hold at SS                      +20.8 ps      +20.8 ps
+hold at FF                      +4.8 ps       +4.8 ps
+``clk`` skew at SS              39.6 ps       39.6 ps
+``hclk`` registers              235           237
+``hclk`` skew at SS             1.3 ps        1.6 ps
+placed standard cells           93,709        93,736
+==============================  ============  ============

@@ -1,10 +1,10 @@
 VDC-M scanout decoder: interface
 ================================
 
-This is what is seen at the ports and registers of ``vdcm_decoder``. The
-coded format and the slice layout in frame memory are in the specification
-(doc/plan.rst). Every port is synchronous to ``clk`` except the AHB-Lite
-slave, which is synchronous to ``hclk``.
+This is what is seen at the ports and registers of ``vdcm_decoder`` in
+release 1.1. The coded format and the slice layout in frame memory are in
+the specification (section Frame and slices). Every port is synchronous to
+``clk`` except the AHB-Lite slave, which is synchronous to ``hclk``.
 
 Ports
 -----
@@ -54,8 +54,10 @@ port                   dir   width  function
 ``ahb_hwdata``         in    32     write data
 ``ahb_hready``         in    1      previous transfer done
 ``ahb_hrdata``         out   32     read data
-``ahb_hreadyout``      out   1      always high: no wait states
-``ahb_hresp``          out   1      always low: OKAY
+``ahb_hreadyout``      out   1      low in the first cycle of an ERROR response,
+                                    high otherwise
+``ahb_hresp``          out   1      high in both cycles of an ERROR response,
+                                    low (OKAY) otherwise
 ``scan_en``            in    1      scan shift enable, 0 in functional mode
 ``scan_in``            in    16     scan chain inputs
 ``scan_out``           out   16     scan chain outputs
@@ -195,8 +197,8 @@ Registers
 The registers are 32 bits wide, at word addresses on ``ahb_haddr``
 (``ahb_haddr[1:0]`` is ignored). Every write writes the whole word, whatever
 ``ahb_hsize`` says, and a read right after a write returns the new value. Reserved bits
-read 0, unlisted addresses read 0 and ignore writes. The slave has no wait
-states and never answers with an error.
+read 0. A transfer to an unlisted address and a write to a read-only
+register get an ERROR response (see Bus responses).
 
 =======  ===============  ======  ===========  =================================
 offset   name             access  reset        bits
@@ -243,6 +245,61 @@ slice's last word has left on ``pt_out_``.
 ``FRAME_COUNT`` crosses in Gray code, so a read while it changes gives the
 old or the new count.
 
+Bus responses
+-------------
+
+The slave completes a transfer with no wait state and an OKAY response,
+unless the register file cannot carry it out. These NONSEQ and SEQ
+transfers, sampled with ``ahb_hsel`` and ``ahb_hready`` high, get the
+two-cycle ERROR response instead:
+
+* a read or write of an unlisted word (word addresses 0x24 to 0xFFC)
+* a write to ``STATUS`` (0x04) or ``FRAME_COUNT`` (0x0C)
+
+In the first cycle of the data phase ``ahb_hreadyout`` is low and
+``ahb_hresp`` high. In the second cycle both are high. An erroring write
+changes no register and sends no configuration to the decode domain. An
+erroring read returns 0 on ``ahb_hrdata``. Every other transfer gets the
+zero-wait OKAY, and so do IDLE and BUSY at any address.
+
+The slave samples no transfer in the first cycle, because ``ahb_hready``
+is low then. A transfer offered in the second cycle, with ``ahb_hready``
+high again, is served as usual, and an erroring one starts a new ERROR
+response. The master may turn its pending transfer into IDLE in the second
+cycle, once it has seen the first, which is the only point at which
+AHB-Lite lets it cancel. Both outputs come from flops on ``hclk``.
+
+The table shows an erroring write followed by a read of ``PANEL_WIDTH`` at
+its reset value. The read is on the bus from C1 but is sampled only at the
+end of C2. The block owns the data phase from C1, so ``ahb_hready`` equals
+``ahb_hreadyout`` there.
+
+=====  =======================  ==========  =============  =========  ==========  ===============================
+cycle  address phase            ahb_hready  ahb_hreadyout  ahb_hresp  ahb_hrdata  data phase
+=====  =======================  ==========  =============  =========  ==========  ===============================
+C0     NONSEQ write 0x100       1           1              0          --          none
+C1     NONSEQ read 0x10, held   0           0              1          --          write 0x100, first ERROR cycle
+C2     NONSEQ read 0x10         1           1              1          --          write 0x100, second ERROR cycle
+C3     IDLE                     1           1              0          1440        read 0x10, OKAY
+=====  =======================  ==========  =============  =========  ==========  ===============================
+
+The two response flops are reset synchronously by ``hresetn``, like the
+rest of the fabric domain, with one exception.
+At the first edge that samples ``hresetn`` low, ``ahb_hreadyout`` goes
+high, while ``ahb_hresp`` stays high if the response was in its first
+cycle. A response in its first cycle when the reset comes therefore still
+gets its second, and the master never sees a one-cycle ERROR. It follows
+that ``ahb_hreadyout`` is low while ``hresetn`` is low in one cycle only,
+the cycle in which ``hresetn`` falls, and then only if that cycle is the
+first of an ERROR response. From power-up, ``ahb_hreadyout`` is known after
+the first edge that samples ``hresetn`` low, and ``ahb_hresp`` one edge
+later.
+
+Release 1.0 answers every transfer with a zero-wait OKAY. Its
+``ahb_hreadyout`` is tied high and ``ahb_hresp`` low, a read of an unlisted
+address returns 0, and a write to an unlisted address or a read-only
+register is ignored.
+
 Resets
 ------
 
@@ -267,8 +324,9 @@ after the reset is accepted and decoded with the registers' values.
 The fabric domain (``hresetn``) is reset in the first ``hclk`` cycle in
 which ``hresetn`` is sampled low, one cycle is enough, and an access in the
 first cycle after it rises is served. The registers return to their reset
-values, ``ahb_hreadyout`` stays high, and ``ERRORS`` is cleared. The decode
-domain receives ``CONTROL.enable`` = 0 and stops at the next frame boundary.
+values and ``ERRORS`` is cleared. The bus response under reset is given in
+Bus responses. The decode domain receives ``CONTROL.enable`` = 0 and stops
+at the next frame boundary.
 The frame in flight, and any re-encoder job started in it, finish with the
 geometry, bits per pixel and base that the frame started with.
 

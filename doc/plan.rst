@@ -14,8 +14,7 @@ that sets QP, YCoCg-R). We do not have the standard's text, so conformance
 with the VESA bitstream is not claimed. The reference model in ``model/``
 is the definition of the format, and the RTL is bit-exact against it.
 
-Ports, registers and transfer rules are in the interface specification
-(doc/interface.rst).
+Ports, registers and transfer rules are in the interface specification.
 
 Frame and slices
 ----------------
@@ -366,8 +365,11 @@ location after the first global placement. Once the clock tree is built,
 the ``clk`` chains are cut again from it: its leaves are walked depth
 first, and each chain takes whole leaves, so that a shift path between
 two flops shares all but the last levels of their clock paths. The chains
-then hold 2,212 to 2,237 flops. No chain ends on a synchronizer's first
-stage. The ASAP7 scan flop has only an inverted
+then hold 2,212 to 2,237 flops. ``make signoff`` holds the final ``clk``
+chains to a spread of 96 flops. That is two leaves of 48 flops, the largest
+``clk`` leaf of the final layout, because each cut lies within half a leaf
+of its equal share. The shipped chains spread by 25. No chain ends on a
+synchronizer's first stage. The ASAP7 scan flop has only an inverted
 output, so the chains invert. In ``shift`` both clocks run at 100 MHz and
 ``scan_en`` is a timed input; in ``func`` it is held at 0.
 
@@ -517,3 +519,35 @@ buffer. The crossings between ``clk`` and ``hclk`` are bounded to one
 check removed, and ``rst_n`` is bounded the same way into its synchronizer.
 The block is one flat level, so there is no flat timing across a hierarchy
 to check.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the AHB-Lite ERROR response (interface specification,
+section Bus responses) as an ECO on the routed 1.0 layout, while the 1.0
+sources and flow still build release 1.0. We resynthesize the patched RTL
+and compare it with the 1.0 synthesized netlist. Exactly two registers are
+new, ``u_ahb_registers.ahb_hreadyout`` and ``u_ahb_registers.ahb_hresp``.
+Their next-state cones and the cones of the two outputs are copied back to
+input ports and existing registers, leaving out buffers, which gives 27
+logic cells. The flops become scan flops on the nearest ``hclk`` leaf and
+join the end of chain 15. The new cells start at the middle of the 17 port
+buffers that they read and drive, by the AHB pins on the west edge, and
+the legalizer places them with every start cell locked. Only the nets whose
+pins changed are routed again.
+
+Sign-off's goals for the change:
+
+===================  ====  ====================================================
+figure               max   derivation
+===================  ====  ====================================================
+``cells_added``      29    2 flops and the 27 gates of the copied cones. Both
+                           outputs keep their 1.0 port buffers, so no port
+                           buffer is added.
+``cells_removed``    2     the TIEHI and TIELO that fed those port buffers
+``cells_moved``      0     every start cell is locked while the new cells are
+                           legalized
+``nets_rerouted``    55    49 in the trial (the 47 nets whose pins changed and
+                           the 2 removed tie nets) and an allowance of 6 for
+                           neighbours that the router may move
+===================  ====  ====================================================
