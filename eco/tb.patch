@@ -5,8 +5,8 @@ diff --git a/tb/reset_x_tb.sv b/tb/reset_x_tb.sv
      always @(posedge hclk)
          hclk_edges <= hclk_edges + 1;
  
-+    // An ERROR response in its first cycle keeps its second through hresetn, so from X ahb_hresp
-+    // is known one edge after the reset edge, once the edge after it has sampled the idle bus
++    // A response in its first ERROR cycle keeps its second cycle through hresetn, so from X
++    // ahb_hresp is known only after the edge that follows the reset edge
      always @(negedge hclk) begin
 -        if (hclk_edges >= 1) begin
 -            if ($isunknown(ahb_hreadyout)) report_failure($sformatf("ahb_hreadyout is %b at hclk edge %0d", ahb_hreadyout, hclk_edges));
