@@ -259,6 +259,19 @@ $(FLOW)/reports/final_%.done: $(FLOW)/final.def $(FLOW)/final.spef flow/report_t
 final-reports: $(FLOW)/final.def $(FLOW)/final.spef
 	$(MAKE) -j 6 $(FINAL_REPORTS) THREADS=2
 
+# SLACK BY CLOCK
+# The worst setup and hold of each clock's endpoints at SS and FF, and of the
+# response flops at release 1.1, for the ECO's before-and-after record
+CLOCK_SLACK = $(foreach corner,SS FF,$(FLOW)/reports/clock_slack_$(corner).rpt)
+
+$(FLOW)/reports/clock_slack_%.rpt: $(FLOW)/final.def $(FLOW)/final.spef scripts/report_clock_slack.tcl $(SDC)
+	REPORT_CORNER=$* REPORT_DEF=$(FLOW_DIR)/final.def REPORT_SPEF=$(FLOW_DIR)/final.spef REPORT_FILE=$(abspath $@) \
+	    REPORT_ENDPOINTS="u_ahb_registers.ahb_hre*/D" \
+	    $(TIMER) scripts/report_clock_slack.tcl > $(FLOW)/logs/clock_slack_$*.log 2>&1 || { tail -n 20 $(FLOW)/logs/clock_slack_$*.log; exit 1; }
+
+.PHONY: clock-slack
+clock-slack: $(CLOCK_SLACK)
+
 # SIZE AND HOLD CELLS
 # The final layout's cells, area and registers by unit, and its hold cells
 # by the ends of the worst hold path through each.

@@ -51,16 +51,22 @@ def main():
     with open(args.changed) as listing:
         changed = {line.strip() for line in listing if line.strip()}
 
-    classes = {"changed": [], "clock": [], "neighbour": [], "removed": []}
+    def is_clock(name):
+        return name.startswith("clknet") or name in ("clk", "hclk")
+
+    classes = {"new": [], "pins changed": [], "clock, pins changed": [], "clock, wires only": [],
+               "neighbour": [], "removed": []}
     for name in sorted(set(before) | set(after)):
         if before.get(name) == after.get(name):
             continue
         if name not in after:
             classes["removed"].append(name)
+        elif name not in before:
+            classes["new"].append(name)
         elif name in changed:
-            classes["changed"].append(name)
-        elif name.startswith("clknet") or name in ("clk", "hclk"):
-            classes["clock"].append(name)
+            classes["clock, pins changed" if is_clock(name) else "pins changed"].append(name)
+        elif is_clock(name):
+            classes["clock, wires only"].append(name)
         else:
             classes["neighbour"].append(name)
 
@@ -68,9 +74,9 @@ def main():
     total = 0
     for kind, names in classes.items():
         total += len(names)
-        lines.append(f"{kind:10s} {len(names):5d}  {' '.join(names[:12])}{' ...' if len(names) > 12 else ''}")
-    lines.append(f"{'total':10s} {total:5d}")
-    missing = sorted(changed - set(classes["changed"]) - set(after))
+        lines.append(f"{kind:20s} {len(names):5d}  {' '.join(names[:8])}{' ...' if len(names) > 8 else ''}")
+    lines.append(f"{'total':20s} {total:5d}")
+    missing = sorted(name for name in changed if name not in after)
     if missing:
         lines.append(f"listed as changed but not found in the new layout: {' '.join(missing)}")
     with open(args.report, "w") as report:
