@@ -128,3 +128,23 @@ clocks are ideal, so hold is only meaningful from the tree onwards.
      - 0
      - 163.08 x 261.09
      - 93,709 placed, 18,715 um2
+   * - `Timing audit time-out <audit_timeout.rst>`_
+     - d1ed61e (commit b4a4c70, another machine)
+     - sign-off, SIGNOFF FAIL (audit time-out)
+     - 46.7 (sign-off)
+     - 0
+     - 4.8 (FF)
+     - 0
+     - 0
+     - 163.08 x 261.09
+     - 93,709 placed, 18,715 um2
+   * - `Bus error ECO <eco_1_1.rst>`_
+     - d1ed61e with ``eco/rtl.patch`` (ECO scripts of 029f594)
+     - ECO to final
+     - 46.7 (flow)
+     - 0
+     - 4.8 (FF, flow)
+     - 0
+     - 0 router markers
+     - 163.08 x 261.09
+     - 93,736 placed, 18,718 um2

@@ -14,3 +14,18 @@ vdcm_decoder,setup_slack_ns,0.046675
 vdcm_decoder,synth_cells,81640
 vdcm_decoder,timed_endpoints,171527
 vdcm_decoder,wire_length_um,809011
+vdcm_decoder_eco1,bench_cycles,4096
+vdcm_decoder_eco1,bench_gpixel_per_s,4
+vdcm_decoder_eco1,cell_area_um2,18717.9
+vdcm_decoder_eco1,core_area_um2,40336.2
+vdcm_decoder_eco1,die_area_um2,42578.6
+vdcm_decoder_eco1,excepted_endpoints,364
+vdcm_decoder_eco1,exceptions,9
+vdcm_decoder_eco1,hold_slack_ns,0.004764
+vdcm_decoder_eco1,max_delays_ns,1
+vdcm_decoder_eco1,period_ns,1
+vdcm_decoder_eco1,power_mw,59.296
+vdcm_decoder_eco1,setup_slack_ns,0.046675
+vdcm_decoder_eco1,synth_cells,81701
+vdcm_decoder_eco1,timed_endpoints,171541
+vdcm_decoder_eco1,wire_length_um,809238
