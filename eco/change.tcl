@@ -23,6 +23,16 @@ proc net_pins {} {
     return $pins
 }
 
+# The cell that drives a net, or "" where none does
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 set pins_before [net_pins]
 set start_insts {}
 foreach inst [[block] getInsts] {
@@ -104,24 +114,14 @@ set removed {}
 set port_buffers {}
 foreach row $outputs {
     lassign $row port reference
-    set driver ""
-    foreach iterm [[[[block] findBTerm $port] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
+    set driver [driver_of [[[block] findBTerm $port] getNet]]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
         fail "port $port has no port buffer"
     }
     lappend port_buffers $driver
     set input [$driver findITerm A]
     set tie_net [$input getNet]
-    set tie ""
-    foreach iterm [$tie_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set tie [$iterm getInst]
-        }
-    }
+    set tie [driver_of $tie_net]
     if {$tie eq "" || ![string match TIE* [[$tie getMaster] getName]] || [llength [$tie_net getITerms]] != 2} {
         fail "the port buffer of $port is not fed by a tie cell alone"
     }
@@ -140,11 +140,8 @@ set read_buffers {}
 foreach row [concat $registers $cells] {
     foreach field [lrange $row 2 end] {
         if {[regexp {(?:^|=)port:(.*)$} $field -> port]} {
-            foreach iterm [[port_signal $port] getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    dict set read_buffers [[$iterm getInst] getName] [$iterm getInst]
-                }
-            }
+            set buffer [driver_of [port_signal $port]]
+            dict set read_buffers [$buffer getName] $buffer
         }
     }
 }
@@ -177,15 +174,11 @@ foreach inst [[block] getInsts] {
 set leaf ""
 set best 0
 dict for {name net} $leaves {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set box [[$iterm getInst] getBBox]
-            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $target_x) + abs(([$box yMin] + [$box yMax]) / 2 - $target_y)}]
-            if {$leaf eq "" || $distance < $best} {
-                set leaf $net
-                set best $distance
-            }
-        }
+    set box [[driver_of $net] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $target_x) + abs(([$box yMin] + [$box yMax]) / 2 - $target_y)}]
+    if {$leaf eq "" || $distance < $best} {
+        set leaf $net
+        set best $distance
     }
 }
 puts "clock leaf [$leaf getName], its buffer [microns $best] um from the target"
@@ -223,33 +216,18 @@ foreach row $registers {
 
 foreach row $outputs {
     lassign $row port reference
-    set buffer ""
-    foreach iterm [[[[block] findBTerm $port] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set buffer [$iterm getInst]
-        }
-    }
+    set buffer [driver_of [[[block] findBTerm $port] getNet]]
     [$buffer findITerm A] connect [signal $reference]
 }
 
 # SCAN CHAIN
 # The new flops join the end of the hclk chain, ahead of its scan-out port buffer.
-set scan_out_net [[[block] findBTerm ${scan_out_port}\[$fabric_chain\]] getNet]
-set scan_out_buffer ""
-foreach iterm [$scan_out_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set scan_out_buffer [$iterm getInst]
-    }
-}
+set scan_out_buffer [driver_of [[[block] findBTerm ${scan_out_port}\[$fabric_chain\]] getNet]]
 set chain_end [[$scan_out_buffer findITerm A] getNet]
 set last_flop ""
 set net $chain_end
 for {set depth 0} {$depth < 16 && $last_flop eq ""} {incr depth} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
+    set driver [driver_of $net]
     if {[is_register $driver]} {
         set last_flop $driver
     } else {
