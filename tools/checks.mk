@@ -28,10 +28,14 @@ endef
 RESET_X_NETLIST ?= $(SYNTH_DIR)/vdcm_decoder.v
 RESET_X_DIR = $(CHECKS_DIR)/reset_x
 
-.PHONY: reset-x reset-x-netlist reset-x-rtl
+.PHONY: reset-x reset-x-netlist reset-x-run reset-x-rtl
 reset-x: reset-x-netlist reset-x-rtl
 
-reset-x-netlist: $(RESET_X_NETLIST) $(TB_DIR)/reset_x_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
+reset-x-netlist: $(RESET_X_NETLIST)
+	$(MAKE) reset-x-run
+
+# The netlist run alone, on the files as they stand
+reset-x-run: $(TB_DIR)/reset_x_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
 	@mkdir -p $(RESET_X_DIR)
 	$(CHECK_SIM) --top reset_x_tb $(TB_DIR)/reset_x_tb.sv $(RESET_X_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) \
 	    > $(RESET_X_DIR)/netlist.log 2>&1 || { tail -n 30 $(RESET_X_DIR)/netlist.log; exit 1; }
