@@ -184,7 +184,7 @@ release = true
 [[fault]]
 name = "eco_response_flop_never_reset"
 build = "python3 tests/faults/hold_response_flop.py build/eco1/flow/final.v"
-command = "make LEVEL=eco1 reset-x-netlist RESET_X_NETLIST=build/eco1/flow/final.v"
+command = "make LEVEL=eco1 reset-x-run RESET_X_NETLIST=build/eco1/flow/final.v"
 says = "FAIL"
 needs = ["build/eco1/flow/final.v", "build/eco1/src/tb/reset_x_tb.sv"]
 release = true
