@@ -43,7 +43,8 @@ for a large design. Every tool's time-out is then three times its default,
 180 minutes for an audit: 2.6 times the shift audit expected on the slower
 machine and 5.3 times the one measured here. Nothing else changed. The
 release 1.1 run (`Release 1.1 <release_1_1.rst>`_) was the first with the
-setting.
+setting. Its audits took 24 and 32 minutes at 1.0 and 23 and 35 minutes at
+1.1, far inside the new time-out.
 
 Not checked: we had no access to the slower machine, so the fix was not
 tried there.

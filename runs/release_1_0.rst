@@ -23,9 +23,9 @@ It took 72.8 minutes (4,365 s), from synthesis to the verdict::
 The three checks that judged nothing: the configuration freezes nothing,
 the kit has no antenna rules, and no macro is a hardened block. The record
 check compared this run's figures with ``runs/signoff.csv``, renewed from
-the same layout at commit bf2aad8, and all 17 lay within 2%. The layout,
-netlist and SPEF of this run were byte for byte those of the build that
-renewed the record.
+the same layout at commit bf2aad8, and all 17 lay within 2%. The layout
+and netlist of this run were byte for byte those of the build that renewed
+the record. Its SPEF and GDS carried their dates (see below).
 
 Figures
 -------

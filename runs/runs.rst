@@ -148,3 +148,13 @@ clocks are ideal, so hold is only meaningful from the tree onwards.
      - 0 router markers
      - 163.08 x 261.09
      - 93,736 placed, 18,718 um2
+   * - `Release 1.1 <release_1_1.rst>`_
+     - d1ed61e with ``eco/rtl.patch`` (commit 07c993e)
+     - final at both levels, SIGNOFF PASS (``--release``) at both
+     - 46.7 (sign-off, both levels)
+     - 0
+     - 4.8 (FF)
+     - 0
+     - 0
+     - 163.08 x 261.09
+     - 93,709 (1.0) and 93,736 (1.1) placed
