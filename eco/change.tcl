@@ -4,25 +4,6 @@ read_libraries SS
 read_db $::env(ECO_START_DB)
 remove_fillers
 
-# Pins of every signal net, to find the nets that the change touches
-proc net_pins {} {
-    set pins {}
-    foreach net [[block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set terms {}
-        foreach iterm [$net getITerms] {
-            lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        }
-        foreach bterm [$net getBTerms] {
-            lappend terms [$bterm getName]
-        }
-        dict set pins [$net getName] [lsort $terms]
-    }
-    return $pins
-}
-
 # The cell that drives a net, or "" where none does
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -33,7 +14,7 @@ proc driver_of {net} {
     return ""
 }
 
-set pins_before [net_pins]
+set pins_before [net_pins ports]
 set start_insts {}
 foreach inst [[block] getInsts] {
     dict set start_insts [$inst getName] [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
@@ -305,7 +286,7 @@ check_placement -verbose -report_file_name $flow_dir/reports/placement_change.rp
 
 # CHANGED NETS
 set changed {}
-dict for {name terms} [net_pins] {
+dict for {name terms} [net_pins ports] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
         lappend changed $name
     }

@@ -86,6 +86,33 @@ proc set_wire_model {} {
     set_wire_rc -clock -layer $::clock_wire_layer
 }
 
+# Each signal net's pins, to find the nets that an edit changed. With
+# places, a cell pin's location and orientation count too, so a moved cell
+# changes its nets; with ports, the block's pins count and the list is sorted.
+proc net_pins {{kind places}} {
+    set pins {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set terms {}
+        foreach iterm [$net getITerms] {
+            lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {$kind eq "places"} {
+                lappend terms [[$iterm getInst] getLocation] [[$iterm getInst] getOrient]
+            }
+        }
+        if {$kind eq "ports"} {
+            foreach bterm [$net getBTerms] {
+                lappend terms [$bterm getName]
+            }
+            set terms [lsort $terms]
+        }
+        dict set pins [$net getName] $terms
+    }
+    return $pins
+}
+
 proc save_stage {stage} {
     write_db $::flow_dir/$stage.odb
 }

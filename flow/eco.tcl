@@ -31,21 +31,6 @@ if {$left == 0} {
 # ROUND
 # Fill comes out, the repairs run on the extracted wires, and every net whose
 # pins changed or moved loses its wires before the incremental routes.
-proc net_pins {} {
-    set pins {}
-    foreach net [[block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set terms {}
-        foreach iterm [$net getITerms] {
-            lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation] [[$iterm getInst] getOrient]
-        }
-        dict set pins [$net getName] $terms
-    }
-    return $pins
-}
-
 remove_fillers
 set pins_before [net_pins]
 global_route -start_incremental
