@@ -1,12 +1,18 @@
 # LEVELS
 # The released database is built under build/. LEVEL=eco1 builds release
 # 1.1 under build/eco1 from a patched copy of the RTL and bench and the
-# routed 1.0 layout, and reuses every rule below from fill on.
+# routed 1.0 layout, and reuses every rule below from fill on. LEVEL=1100
+# builds the 1.1 GHz grade under build/1100 afresh from the same patched
+# copy, with its own constraints and the grade's flow settings.
 LEVEL ?= base
 BASE_BUILD := build
 ifeq ($(LEVEL),eco1)
 BUILD := $(BASE_BUILD)/eco1
 TB_DIR := $(BUILD)/src/tb
+endif
+ifeq ($(LEVEL),1100)
+BUILD := $(BASE_BUILD)/1100
+TB_DIR := $(BASE_BUILD)/eco1/src/tb
 endif
 
 include tools/tools.mk
@@ -21,6 +27,7 @@ BUILD ?= build
 FLOW := $(BUILD)/flow
 SYNTH_NETLIST ?= $(BUILD)/synth/vdcm_decoder.v
 SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/vdcm_decoder.toml
 ECO_SIGNOFF_CONFIG := signoff/vdcm_decoder_eco1.toml
 SIGNOFF_NAME := vdcm_decoder
@@ -39,10 +46,23 @@ FLOORPLAN_DB := $(FLOW)/final.odb
 FLOORPLAN_STAGE := routed
 endif
 
+ifeq ($(LEVEL),1100)
+RTL_FILES = $(sort $(wildcard $(BASE_BUILD)/eco1/src/rtl/*.v))
+SDC := constraints/func_1100.sdc
+SHIFT_SDC := constraints/shift_1100.sdc
+SYNTH_SDC = $(SDC)
+SIGNOFF_CONFIG := signoff/vdcm_decoder_1100.toml
+SIGNOFF_NAME := vdcm_decoder_1100
+HANDOFF_FOLDER := handoff_1100
+# The grade's settings, read by flow/config.tcl
+export FLOW_GRADE := 1100
+$(SYNTH_NETLIST): | $(BASE_BUILD)/eco1/src/patched
+endif
+
 export FLOW_DIR := $(abspath $(FLOW))
 export FLOW_NETLIST := $(abspath $(SYNTH_NETLIST))
 export FLOW_SDC := $(abspath $(SDC))
-export FLOW_SHIFT_SDC := $(abspath constraints/shift.sdc)
+export FLOW_SHIFT_SDC := $(abspath $(SHIFT_SDC))
 
 COMMON := flow/common.tcl flow/config.tcl
 
@@ -251,10 +271,13 @@ $(FLOW)/final.gds: $(FLOW)/final.def scripts/stream_gds.py
 # layout. The six sessions run side by side, two threads each.
 FINAL_REPORTS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(FLOW)/reports/final_$(mode)_$(corner).done))
 
-$(FLOW)/reports/final_%.done: $(FLOW)/final.def $(FLOW)/final.spef flow/report_timing.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc
+MODE_SDC_func = $(SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
+
+$(FLOW)/reports/final_%.done: $(FLOW)/final.def $(FLOW)/final.spef flow/report_timing.tcl $(COMMON) $(SDC) $(SHIFT_SDC)
 	@mkdir -p $(@D)
 	REPORT_STAGE=final REPORT_SPEF=$(FLOW_DIR)/final.spef REPORT_CORNER=$(lastword $(subst _, ,$*)) \
-	    REPORT_SDC=$(abspath constraints/$(firstword $(subst _, ,$*)).sdc) \
+	    REPORT_SDC=$(abspath $(MODE_SDC_$(firstword $(subst _, ,$*)))) \
 	    $(TIMER) flow/report_timing.tcl > $(FLOW)/logs/final_$*.log 2>&1 || { tail -n 20 $(FLOW)/logs/final_$*.log; exit 1; }
 	@touch $@
 
@@ -299,10 +322,23 @@ HANDOFF_SOURCES := rtl constraints flow tools/synth.tcl tools/tools.mk
 ifeq ($(LEVEL),eco1)
 HANDOFF_SOURCES += eco/rtl.patch eco/change.tcl eco/route.tcl scripts/eco_cone.py
 endif
+ifeq ($(LEVEL),1100)
+HANDOFF_SOURCES += eco/rtl.patch
+endif
 HANDOFF_VIEWS := vdcm_decoder.lef vdcm_decoder_ss.lib vdcm_decoder_tt.lib vdcm_decoder_ff.lib \
     vdcm_decoder_func.sdc vdcm_decoder_shift.sdc
-handoff_commit = $(shell git log -1 --format=%H -- $(HANDOFF_SOURCES) 2>/dev/null)$(if \
-    $(shell git status --porcelain -- $(HANDOFF_SOURCES) 2>/dev/null),+uncommitted)
+handoff_commit = $(or $(RELEASE_SOURCES_$(LEVEL)),$(shell git log -1 --format=%H -- $(HANDOFF_SOURCES) 2>/dev/null)$(if \
+    $(shell git status --porcelain -- $(HANDOFF_SOURCES) 2>/dev/null),+uncommitted))
+
+# RELEASED LEVELS
+# A released level's views name the commit of its release's sources, so that
+# a later commit to the shared flow (a grade's settings) leaves handoff/ and
+# handoff_1_1/ as they were. The stamp holds only while the level rebuilds
+# its release: make handoff compares its GDS, netlist and SPEF with the
+# SHA-256 of runs/release_1_1.sha256 and stops on any difference.
+RELEASE_SOURCES_base := a3c1eb498db40d7bd742d0550c012d59fd4629f1
+RELEASE_SOURCES_eco1 := a545d4cedf672056836b8a04e73198e4cd6f956a
+RELEASE_SUMS := runs/release_1_1.sha256
 
 $(HANDOFF_RAW)/vdcm_decoder_%.lib: $(FLOW)/final.odb $(FLOW)/final.spef flow/handoff.tcl $(COMMON) $(SDC)
 	@mkdir -p $(HANDOFF_RAW)
@@ -312,7 +348,7 @@ $(HANDOFF_RAW)/vdcm_decoder_%.lib: $(FLOW)/final.odb $(FLOW)/final.spef flow/han
 $(HANDOFF_RAW)/vdcm_decoder.lef: $(HANDOFF_RAW)/vdcm_decoder_ss.lib
 
 $(HANDOFF_RAW)/vdcm_decoder_func.sdc: $(FLOW)/final.odb $(FLOW)/final.spef flow/handoff_sdc.tcl $(COMMON) \
-        constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+        $(SDC) $(SHIFT_SDC) $(wildcard constraints/common*.sdc)
 	@mkdir -p $(HANDOFF_RAW)
 	HANDOFF_DIR=$(abspath $(HANDOFF_RAW)) \
 	    $(PNR) flow/handoff_sdc.tcl > $(HANDOFF_RAW)/sdc.log 2>&1 || { tail -n 20 $(HANDOFF_RAW)/sdc.log; exit 1; }
@@ -328,6 +364,8 @@ handoff: $(addprefix $(HANDOFF_RAW)/,$(HANDOFF_VIEWS)) $(FLOW)/final.gds scripts
 	cp $(FLOW)/final.spef $(HANDOFF)/vdcm_decoder.spef
 	cd $(HANDOFF) && sha256sum vdcm_decoder.gds vdcm_decoder.v vdcm_decoder.spef > SHA256SUMS
 	cat $(HANDOFF)/SHA256SUMS
+	$(if $(RELEASE_SOURCES_$(LEVEL)),grep -F ' $(HANDOFF)/' $(RELEASE_SUMS) | sha256sum --strict -c \
+	    || { echo "FAIL: level $(LEVEL) no longer rebuilds its release; its views' stamp would be false"; exit 1; })
 
 handoff-commit: handoff
 	@mkdir -p $(HANDOFF_FOLDER)
@@ -405,14 +443,35 @@ signoff: signoff-level
 else
 LEVEL_CHECKS := check-power-sources check-vt-final check-floorplan check-port-budgets check-chain-balance reset-x scan-shift
 
-# Release 1.0, then the ECO of release 1.1 on its database
+ifeq ($(LEVEL),1100)
+LEVEL_CHECKS += check-floorplan-routed
+signoff: signoff-level
+else
+# Release 1.0, then the ECO of release 1.1 on its database. The 1.1 GHz grade
+# needs nothing from either, so its flow runs alongside on threads of its
+# own. Its sign-off reads the 1.0 layout for its frozen pins and outline, so
+# it runs last, one sign-off at a time.
+GRADE_THREADS ?= 6
+GRADE_FLOW_LOG := $(BASE_BUILD)/1100/flow.log
 signoff:
-	$(MAKE) signoff-level
 	$(MAKE) eco-sources
-	$(MAKE) LEVEL=eco1 signoff-level
+	@mkdir -p $(BASE_BUILD)/1100
+	/usr/bin/time -f "grade flow: %e s wall, %M kB peak" -o $(BASE_BUILD)/1100/flow.time \
+	    $(MAKE) LEVEL=1100 THREADS=$(GRADE_THREADS) signoff-inputs > $(GRADE_FLOW_LOG) 2>&1 & grade=$$!; \
+	status=0; { $(MAKE) signoff-level && $(MAKE) LEVEL=eco1 signoff-level; } || status=$$?; \
+	grade_status=0; wait $$grade || grade_status=$$?; \
+	cat $(BASE_BUILD)/1100/flow.time; \
+	test $$grade_status -eq 0 || { tail -n 40 $(GRADE_FLOW_LOG); echo "FAIL: the grade's flow stopped"; }; \
+	test $$status -eq 0 && test $$grade_status -eq 0
+	$(MAKE) LEVEL=1100 signoff-level
+endif
 endif
 
-signoff-level: final handoff $(FLOW)/power_sources.toml
+# Everything that a level's sign-off reads from its own build
+.PHONY: signoff-inputs
+signoff-inputs: final handoff $(FLOW)/power_sources.toml
+
+signoff-level: signoff-inputs
 	$(MAKE) $(LEVEL_CHECKS)
 	$(MAKE) reset-x-netlist RESET_X_NETLIST=$(FLOW)/final.v
 	$(MAKE) scan-shift-final
@@ -442,7 +501,7 @@ check-floorplan-built:
 
 check-port-budgets:
 	@mkdir -p $(BUILD)/checks
-	python3 scripts/check_port_budgets.py $(foreach corner,ss ff,$(HANDOFF)/vdcm_decoder_$(corner).lib) \
+	python3 scripts/check_port_budgets.py --sdc $(SDC) --config $(SIGNOFF_CONFIG) $(foreach corner,ss ff,$(HANDOFF)/vdcm_decoder_$(corner).lib) \
 	    | tee $(BUILD)/checks/port_budgets.rpt
 
 # The clk chains as the clock tree stage cut them, against a spread of two leaves
@@ -484,13 +543,21 @@ endif
 # and scan stitching, equivalence of that netlist, the early sign-off on its
 # DEF, the floorplan and scan check, and the reset-from-X and scan-shift
 # simulations. Release 1.1 adds its bench on the patched copy and the early
-# sign-off of its resynthesized netlist. The bench runs go alongside the
-# flow, with which they share no file, to keep CI near 20 minutes.
+# sign-off of its resynthesized netlist. The 1.1 GHz grade adds its bench at
+# 909 ps and its own synthesis and flow through global placement, with the
+# same equivalence, early sign-off and floorplan and scan checks. The bench
+# runs and the grade go alongside the 1.0 flow, with which they share no
+# file, to keep CI near 20 minutes.
 CI_BENCH_OUT := $(BUILD)/signoff-ci-bench
 CI_EARLY_OUT := $(BUILD)/signoff-ci-early
 CI_ECO_BENCH_OUT := $(BUILD)/signoff-ci-eco1-bench
 CI_ECO_EARLY_OUT := $(BUILD)/signoff-ci-eco1-early
+GRADE_SIGNOFF_CONFIG := signoff/vdcm_decoder_1100.toml
+CI_GRADE_BENCH_OUT := $(BUILD)/signoff-ci-1100-bench
+CI_GRADE_EARLY_OUT := $(BUILD)/signoff-ci-1100-early
+CI_GRADE_LOG := $(BUILD)/ci-1100.log
 
+.PHONY: ci ci-grade
 ci:
 	@mkdir -p $(BUILD)
 	$(MAKE) eco-sources
@@ -498,6 +565,7 @@ ci:
 	    > $(BUILD)/signoff-ci-bench.log 2>&1 & bench=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 2 --only lock,design,bench --out $(CI_ECO_BENCH_OUT) \
 	    > $(BUILD)/signoff-ci-eco1-bench.log 2>&1 & eco_bench=$$!; \
+	$(MAKE) ci-grade > $(CI_GRADE_LOG) 2>&1 & grade=$$!; \
 	flow_status=0; \
 	$(MAKE) place-global && $(MAKE) equivalence NETLIST=$(FLOW)/8_resize.v \
 	    && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW)/8_resize.def --out $(CI_EARLY_OUT) \
@@ -508,11 +576,29 @@ ci:
 	    --out $(CI_ECO_EARLY_OUT) || eco_status=$$?; \
 	bench_status=0; wait $$bench || bench_status=$$?; \
 	eco_bench_status=0; wait $$eco_bench || eco_bench_status=$$?; \
+	grade_status=0; wait $$grade || grade_status=$$?; \
 	tail -n 25 $(BUILD)/signoff-ci-bench.log; \
 	tail -n 8 $(BUILD)/signoff-ci-eco1-bench.log; \
+	tail -n 30 $(CI_GRADE_LOG); \
 	echo "bench and mutants: exit $$bench_status; flow, equivalence, early sign-off, floorplan check: exit $$flow_status"; \
 	echo "release 1.1 bench: exit $$eco_bench_status; its synthesis, reset from X and early sign-off: exit $$eco_status"; \
-	test $$bench_status -eq 0 && test $$flow_status -eq 0 && test $$eco_bench_status -eq 0 && test $$eco_status -eq 0
+	echo "1.1 GHz grade bench, flow, equivalence, early sign-off, floorplan and scan check: exit $$grade_status"; \
+	test $$bench_status -eq 0 && test $$flow_status -eq 0 && test $$eco_bench_status -eq 0 && test $$eco_status -eq 0 \
+	    && test $$grade_status -eq 0
+
+# The grade's part of CI, on its own build folder
+ci-grade:
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j 2 --only lock,design,bench --out $(CI_GRADE_BENCH_OUT) \
+	    > $(BUILD)/signoff-ci-1100-bench.log 2>&1 & bench=$$!; \
+	status=0; \
+	$(MAKE) LEVEL=1100 place-global && $(MAKE) LEVEL=1100 equivalence NETLIST=$(BASE_BUILD)/1100/flow/8_resize.v \
+	    && signoff run $(GRADE_SIGNOFF_CONFIG) -j $(THREADS) --early $(BASE_BUILD)/1100/flow/8_resize.def \
+	    --out $(CI_GRADE_EARLY_OUT) \
+	    && $(MAKE) LEVEL=1100 check-floorplan && $(MAKE) LEVEL=1100 scan-shift || status=$$?; \
+	bench_status=0; wait $$bench || bench_status=$$?; \
+	tail -n 8 $(BUILD)/signoff-ci-1100-bench.log; \
+	echo "grade bench: exit $$bench_status; grade flow, equivalence, early sign-off, floorplan and scan check: exit $$status"; \
+	test $$bench_status -eq 0 && test $$status -eq 0
 
 .PHONY: vt-share
 vt-share: $(FLOW)/9_detail_place.def scripts/check_vt_share.py
@@ -521,6 +607,11 @@ vt-share: $(FLOW)/9_detail_place.def scripts/check_vt_share.py
 
 check-floorplan: $(FLOORPLAN_DB) scripts/check_floorplan.tcl
 	$(MAKE) check-floorplan-built
+
+# A level placed afresh is checked on its routed database too
+.PHONY: check-floorplan-routed
+check-floorplan-routed: $(FLOW)/final.odb scripts/check_floorplan.tcl
+	$(MAKE) check-floorplan-built FLOORPLAN_DB=$(FLOW)/final.odb FLOORPLAN_STAGE=routed
 
 clean-flow:
 	rm -rf $(FLOW)

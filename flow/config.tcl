@@ -123,3 +123,11 @@ set ir_feed_spacing 25.0              ;# pad-layer feeds along every M9 strap
 set ir_macro_power {fakeram_256x64 5.4e-3 fakeram7_128x64 3.9e-3}   ;# watts: estimate plus Liberty with the clock gated
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
+
+# SPEED GRADES
+# A grade is the same block for a faster clock. Its file changes only the
+# settings above that the grade needs, each with its reason, so the released
+# levels, which set no grade, build as before.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source [file join [file dirname [info script]] grade_$::env(FLOW_GRADE).tcl]
+}

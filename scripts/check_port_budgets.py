@@ -7,7 +7,8 @@ import tomllib
 
 # PORT BUDGETS
 # Delay left to the outside of the block, in ps, from the specification's
-# targets: pattern, budget, clock period in func
+# targets. These hold at every speed grade. The clock periods and the scan
+# budgets follow the grade and are read from its functional SDC.
 BUDGETS = [
     ("fm_*", 500.0),
     ("pt_*", 400.0),
@@ -16,8 +17,6 @@ BUDGETS = [
     ("ahb_*", 2000.0),
     ("hresetn", 2000.0),
 ]
-PERIODS = {"clk": 1000.0, "hclk": 4000.0}
-SCAN_SHARE = 0.40                  # scan ports take 40% of their clock's period
 NOT_BUDGETED = {
     "scan_en": "held at 0 by case analysis in func",
     "rst_n": "asynchronous, enters only the reset synchronizer and is bounded by set_max_delay",
@@ -154,9 +153,64 @@ def read_model(path):
     return templates, pins
 
 
-def budget_of(port, clock):
+# FUNCTIONAL SDC
+WORD = re.compile(r'\{[^{}]*\}|\[[^\[\]]*\]|"[^"]*"|\S+')
+
+
+def sdc_commands(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    for line in text.replace("\\\n", " ").splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            yield WORD.findall(line)
+
+
+def read_sdc(path):
+    periods = {}
+    clock_words = {}
+    scan_budgets = {}
+    for words in sdc_commands(path):
+        if words[0] == "create_clock":
+            options = dict(zip(words[1:-1], words[2:]))
+            name = options.get("-name")
+            if name is None:
+                fail(f"{path}: create_clock without -name: {' '.join(words)}")
+            try:
+                period = float(options.get("-period", "missing"))
+            except ValueError:
+                fail(f"{path}: create_clock -name {name} has no numeric -period: {' '.join(words)}")
+            if name in periods:
+                fail(f"{path}: clock {name} is created twice")
+            periods[name] = period
+        elif words[0] == "set" and len(words) == 3:
+            match = re.fullmatch(r"\[(?:at_mean_arrival|get_clocks)\s+(\w+)\]", words[2])
+            if match:
+                clock_words["$" + words[1]] = match.group(1)
+        elif words[0] == "set_port_budget" and any("scan_in" in word or "scan_out" in word for word in words[3:]):
+            if len(words) != 5 or words[1] not in clock_words:
+                fail(f"{path}: cannot read the clock of: {' '.join(words)}")
+            clock = clock_words[words[1]]
+            try:
+                budget = float(words[2])
+            except ValueError:
+                fail(f"{path}: the scan budget on {clock} is not a number ({words[2]})")
+            if scan_budgets.setdefault(clock, budget) != budget:
+                fail(f"{path}: scan ports on {clock} have two budgets, {scan_budgets[clock]:g} and {budget:g} ps")
+
+    for clock in sorted(CLOCKS):
+        if clock not in periods:
+            fail(f"{path}: no create_clock -name {clock} -period, so its period is unknown")
+        if clock not in scan_budgets:
+            fail(f"{path}: no set_port_budget for the scan ports on {clock}")
+    return periods, scan_budgets
+
+
+def budget_of(port, clock, scan_budgets):
     if port.startswith("scan_"):
-        return SCAN_SHARE * PERIODS[clock]
+        return scan_budgets.get(clock)
     for pattern, budget in BUDGETS:
         if fnmatch.fnmatchcase(port, pattern):
             return budget
@@ -177,7 +231,7 @@ def unconstrained_ports(config):
     return names
 
 
-def check(path, config):
+def check(path, config, periods, scan_budgets):
     templates, pins = read_model(path)
     untimed = unconstrained_ports(config)
 
@@ -224,14 +278,14 @@ def check(path, config):
             continue
         for arc in found:
             clock = arc["attrs"].get("related_pin")
-            if clock not in PERIODS:
+            if clock not in periods:
                 faults.append(f"{port} is timed against {clock}, not a clock of the block")
                 continue
-            budget = budget_of(port, clock)
+            budget = budget_of(port, clock, scan_budgets)
             if budget is None:
                 faults.append(f"{port} has no budget")
                 continue
-            period = PERIODS[clock]
+            period = periods[clock]
             if direction == "input":
                 value = max(worst(group, templates, SLEW_LIMIT, SLEW_LIMIT, max)
                             for group in arc["groups"] if group["kind"] in ("rise_constraint", "fall_constraint"))
@@ -265,12 +319,19 @@ def interface(port):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", default="signoff/vdcm_decoder.toml")
+    parser.add_argument("--sdc", required=True, help="functional SDC of the level, for the clock periods and scan budgets")
     parser.add_argument("models", nargs="+")
     args = parser.parse_args()
 
+    periods, scan_budgets = read_sdc(args.sdc)
+    print(f"{args.sdc}:")
+    for clock in sorted(CLOCKS):
+        share = scan_budgets[clock] / periods[clock]
+        print(f"  {clock}: period {periods[clock]:g} ps, scan budget {scan_budgets[clock]:g} ps ({share:.1%} of the period)")
+
     all_faults = []
     for path in args.models:
-        rows, faults, insertion = check(path, args.config)
+        rows, faults, insertion = check(path, args.config, periods, scan_budgets)
         timed = [row for row in rows if row[6] is not None]
         if not timed:
             fail(f"{path}: no port arc was read")
