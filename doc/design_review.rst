@@ -325,3 +325,84 @@ and the ECO netlist is the final netlist of release 1.1.
        and the scan shift of the ECO netlist reads them.
      - ``make LEVEL=eco1 scan-shift-final``, sign-off fault
        ``eco_scan_chain_cut``
+
+1.1 GHz grade review
+--------------------
+
+A review of the plan for the 1.1 GHz grade (``vdcm_decoder_1100``) found
+the cases below, and the plan was changed as stated. The grade is a new
+implementation of the release 1.1 sources with a 909 ps ``clk``, in the
+slot of releases 1.0 and 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Each view names the commit of the last change to its sources. The
+       grade adds a hook to the shared flow settings, so the next build of
+       1.0 and 1.1 would stamp a new commit into the LEF and both SDC files,
+       and 3 of 6 rebuilt checks would fail at each released level, although
+       their GDS, netlist and SPEF repeat.
+     - serious
+     - A released level's views keep the commit of its release's sources
+       (``RELEASE_SOURCES_base`` and ``RELEASE_SOURCES_eco1`` in the
+       Makefile). The stamp holds only while the level rebuilds its release:
+       ``make handoff`` compares the GDS, netlist and SPEF with the SHA-256
+       of the release 1.1 record (``runs/release_1_1.sha256``) and stops on
+       any difference.
+     - ``make signoff`` with ``rebuilt`` 6 of 6 at ``vdcm_decoder`` and
+       ``vdcm_decoder_eco1`` (run record "Release 1.2")
+   * - G2
+     - The grade's frozen check read the routed 1.1 DEF, which a clean
+       ``make signoff`` writes only after the 1.0 sign-off, so the check
+       failed on a missing file or judged a stale one.
+     - serious
+     - The grade is frozen to the 1.0 ``final.def``, whose pins, pin order
+       and outline the 1.1 ECO's own frozen check holds equal. The grade's
+       flow runs beside 1.0 and 1.1, and its sign-off runs after both.
+     - a clean-checkout ``make signoff`` with ``frozen`` passing at
+       ``vdcm_decoder_1100`` (run record "Release 1.2")
+   * - g1
+     - The plan asked 1.0 and 1.1 to repeat the SHA-256 of their release
+       records, but the 1.0 record's GDS and SPEF hashes carried dates.
+     - minor
+     - The release 1.1 record's table is the reference for both levels.
+     - ``make handoff`` at both released levels
+   * - g2
+     - The limits set no bound on ``set_max_delay``, so a grade SDC that
+       kept the 1000 ps crossing bounds would have passed.
+     - minor
+     - ``max_delay_ns = 0.909`` in the grade's limits. The grade's
+       ``common_1100.sdc`` bounds every crossing and ``rst_n`` to 909 ps.
+     - sign-off's ``exceptions`` check at ``vdcm_decoder_1100``
+   * - g3
+     - The project's port-budget check had the 1000 ps period and 400 ps
+       scan budget fixed in it, so a grade arc up to 91 ps over its budget
+       would pass.
+     - minor
+     - The check reads each clock's period and the scan budgets from the
+       level's functional SDC and fails if it cannot.
+     - sign-off fault ``grade_port_arc_over_period_budget``: an arc 150 ps
+       slower fits 1000 ps and fails at 909 ps
+   * - g4
+     - The plan moved the pass-through columns nearer their pins, but they
+       already sit by the edges, and the segment that loses the 91 ps is
+       stage A to stage B.
+     - minor
+     - The columns stay. The plan's repeaters on the A-to-B channel were
+       not needed, because that segment keeps 365.1 ps at 909 ps in the
+       grade's trial layout.
+     - run record "1.1 GHz grade: trial"
+   * - g5
+     - The frame-memory controller answers in ns, so a round trip of 80
+       cycles at 1.0 GHz is 88 cycles at 909 ps, about 3% short of
+       4.4 Gpixel/s. The bench's memory model answers in cycles.
+     - minor
+     - The integration notes give the round-trip bound in ns for each grade.
+     - integration notes, section 1.1 GHz grade

@@ -5,7 +5,9 @@ Integration notes
 the rules that the chip around it must keep, and what it delivers. The
 figures come from the layout of run "Release 1.0" (``runs/``), unless a
 line says otherwise. Release 1.1 changes only the AHB-Lite response, and
-section Release 1.1 lists what differs.
+section Release 1.1 lists what differs. The 1.1 GHz grade is release 1.1
+built for a faster ``clk`` in the same slot, and section 1.1 GHz grade
+lists what differs.
 
 Views
 -----
@@ -23,7 +25,8 @@ file                                  contents
 ====================================  ==================================================
 
 Each file names the commit of the sources it was built from in its first
-lines. ``make handoff`` writes them again, with the GDS, the final netlist
+lines. A released level keeps its release's commit there, and its rebuild
+must repeat the release's SHA-256 of GDS, netlist and SPEF. ``make handoff`` writes them again, with the GDS, the final netlist
 and the SPEF, into ``build/handoff/``; those three are build products, and
 the release record gives their SHA-256. Sign-off checks that the committed
 views equal the ones just built.
@@ -119,7 +122,8 @@ with ``-reference_pin``, so the budget moves with the tree. The Liberty
 models count from the clock pin instead, so their arcs include the
 insertion delay above. ``scripts/check_port_budgets.py`` reads every
 port's setup and output arc in the SS and FF models and checks that each
-leaves its budget outside. It takes the tree's latest arrival for inputs
+leaves its budget outside, with the clock periods and scan budgets read
+from the level's functional SDC. It takes the tree's latest arrival for inputs
 and its earliest for outputs, from the models' clock tree arcs, so it errs
 on the safe side. The worst margins:
 
@@ -376,3 +380,116 @@ hold at FF                      +4.8 ps       +4.8 ps
 ``hclk`` skew at SS             1.3 ps        1.6 ps
 placed standard cells           93,709        93,736
 ==============================  ============  ============
+
+1.1 GHz grade
+-------------
+
+The grade ``vdcm_decoder_1100`` is the release 1.1 function built afresh
+for a ``clk`` of 909 ps (1.1 GHz). It drops into the same slot: the outline,
+every pin's position, layer and order, and the power grid and its feed
+points are those of releases 1.0 and 1.1, and sign-off's frozen check holds
+the pins, pin order and outline to the 1.0 layout. The chip's floorplan and
+its routes to the block take either grade unchanged. ``hclk``, the scan
+shift clocks, the reset rules and the port budgets in ps are as above. The
+figures in this section come from the grade's layout.
+
+Views
+~~~~~
+
+The grade's views are in ``handoff_1100/``, under the same file names: the
+abstract LEF, the Liberty models at SS, TT and FF, and the SDC of ``func``
+and ``shift``. ``make LEVEL=1100 handoff`` builds them into
+``build/1100/handoff/`` and ``make LEVEL=1100 handoff-commit`` copies them.
+Its SDC has ``clk`` at 909 ps, the crossing and ``rst_n`` bounds at 909 ps
+and the decode-domain scan ports at 364 ps (40% of the period).
+
+Clocks
+~~~~~~
+
+Clock insertion delay on the grade's extracted wires:
+
+=====  ======  ==================  =========  ========
+clock  corner  registers (ps)      mean (ps)  skew (ps)
+=====  ======  ==================  =========  ========
+clk    SS      420.4 to 459.9      430.7      39.5
+clk    TT      304.1 to 340.5      316.4      36.4
+clk    FF      238.2 to 273.3      251.9      35.1
+hclk   SS      100.2 to 102.0      101.1      1.7
+hclk   TT      69.8 to 72.0        71.0       2.2
+hclk   FF      52.6 to 55.3        54.2       2.8
+=====  ======  ==================  =========  ========
+
+The ``clk`` insertion is about 27 ps longer than release 1.1's at SS. A chip
+that takes either grade must balance its tree to the grade it holds.
+
+Port budgets
+~~~~~~~~~~~~
+
+The worst margins of the grade's Liberty models against the budgets, judged
+at 909 ps:
+
+====================================  ========  ==========  ==========
+interface                             arc       SS (ps)     FF (ps)
+====================================  ========  ==========  ==========
+``fm_rsp_`` in                        setup     84.7        214.7
+``fm_req_ready`` in                   setup     165.0       280.6
+``fm_req_``, ``fm_rsp_ready`` out     output    182.7       285.5
+``pt_in_`` in                         setup     218.1       364.4
+``pt_out_`` out                       output    210.5       355.8
+``re_req_`` in                        setup     165.2       303.9
+``re_px_ready`` in                    setup     131.6       290.3
+``re_`` out                           output    160.2       323.2
+``so_ready`` in                       setup     103.7       247.5
+``so_`` out                           output    127.1       287.5
+scan in, chains 0 to 14               setup     235.6       373.9
+scan out, chains 0 to 14              output    229.8       371.0
+AHB in, ``hresetn``                   setup     1,388.2     1,696.2
+AHB out                               output    1,811.7     1,907.4
+====================================  ========  ==========  ==========
+
+Frame-memory round trip
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame-memory controller answers in ns, and the decoder's bound is in
+``clk`` cycles: sustained scanout at 12 bpp allows a round trip ``R`` of at
+most 80 cycles from a request to its first beat. The controller must
+therefore answer within:
+
+=========  ============  ====================  ===================
+grade      ``clk``       round trip (cycles)   round trip (ns)
+=========  ============  ====================  ===================
+1.0, 1.1   1.0 GHz       80                    80.0
+1.1 GHz    1.1 GHz       80                    72.7
+=========  ============  ====================  ===================
+
+A controller that answers in 80 ns keeps 4.0 Gpixel/s at 1.0 GHz but
+gives the grade only 88 cycles, about 3% short of 4.4 Gpixel/s. The bench's
+memory model answers in cycles, so it does not show this. The re-encoder
+bounds above hold in cycles for both grades and are 9% shorter in ns for
+the grade.
+
+Power
+~~~~~
+
+Power on the workload run at 909 ps, from sign-off's power check at TT
+(run record "1.1 GHz grade: trial"), with the macros' estimates at 1.1 GHz
+added to their Liberty power, against release 1.1 at 1.0 GHz:
+
+==================================  ============  =============
+part                                1.1 (mW)      grade (mW)
+==================================  ============  =============
+registers                           13.8          15.2
+clock trees and clock gates         7.5           8.0
+other logic                         5.4           6.0
+line buffers (4), Liberty           4.4           4.8
+input buffers (4), Liberty          2.2           2.3
+macro estimates                     26.0          28.6
+total                               59.3          64.8
+==================================  ============  =============
+
+Leakage is 1.2 mW of it. VDD and VSS each carry 92.6 mA at 0.7 V, through
+the same 150 and 140 feed points as release 1.1, 0.62 mA and 0.66 mA a
+point on average. The static drop with ideal supplies at those points is
+4.1 mV (0.59%) on VDD and 4.3 mV (0.61%) on VSS. The workload's energy is
+the same as at 1.0 GHz (637 nJ), since the grade does the same work in
+fewer ns.

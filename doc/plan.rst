@@ -551,3 +551,50 @@ figure               max   derivation
                            the 2 removed tie nets) and an allowance of 6 for
                            neighbours that the router may move
 ===================  ====  ====================================================
+
+1.1 GHz grade
+-------------
+
+The grade ``vdcm_decoder_1100`` is the release 1.1 block built afresh for a
+``clk`` of 909 ps (1.1 GHz, 4.4 Gpixel/s). The RTL is release 1.1's,
+unchanged, and so is the bench, run with ``+period_ns=0.909``. It takes the
+slot of 1.0 and 1.1: the same outline, pins, pin order, macros, floorplan,
+scan chains and power grid. ``hclk`` stays at 4.0 ns and scan shift at
+10 ns.
+
+Every bound that 1.0 takes from one ``clk`` period follows it. The
+crossings and ``rst_n`` are bounded to 909 ps, and the decode-domain scan
+ports have 40% of the period (364 ps). The port budgets are the chip's
+wires and the neighbours' logic, so they stay absolute, and each port path
+keeps 91 ps less inside the block than at 1.0 GHz:
+
+==============================  ============  ===============
+interface                       budget (ps)   inside (ps)
+==============================  ============  ===============
+``fm_``                         500           409
+``pt_``, ``re_``                400           509
+``so_``                         450           459
+scan, chains 0 to 14            364           545
+AHB-Lite, ``hresetn``           2,000         2,000 of 4,000
+==============================  ============  ===============
+
+With 110 ps for a scan flop and 30 ps of uncertainty, a stage has about
+710 ps of logic at SS, against about 800 ps at 1.0 GHz. Synthesis against
+909 ps is the first lever and, in the trial, the only one needed
+(run record "1.1 GHz grade: trial"). We expect the SLVT share to rise from
+3.1% to about 5% of the placed cells, well inside the 25% limit, and hold
+to stay near 1.0's, since the clock trees and hold repair are the same.
+
+The SRAM estimates scale with the clock, to 4.4 mW for each line buffer and
+2.75 mW for each input buffer. The IR estimate at placement adds their
+Liberty power with the clock gated, as at 1.0 GHz, which gives 5.8 and
+4.15 mW. With the dynamic power of the cells up by the same 10%, we expect
+about 65 mW on the workload and a static drop near 0.6%.
+
+The grade's flow settings stand in ``flow/grade_1100.tcl``, which
+``flow/config.tcl`` reads only when ``FLOW_GRADE`` is set, so 1.0 and 1.1
+build exactly as before. It changes only the SRAM power of the IR estimate.
+The other levers of the plan (SLVT swaps on the worst cones, hand placement
+of the port registers and the prediction loop, repair at placement,
+repeaters on the pass-through's A-to-B channel, useful skew) were held back,
+because no path class fails after the clock tree.

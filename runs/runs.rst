@@ -158,3 +158,13 @@ clocks are ideal, so hold is only meaningful from the tree onwards.
      - 0
      - 163.08 x 261.09
      - 93,709 (1.0) and 93,736 (1.1) placed
+   * - `1.1 GHz grade: trial <grade_1100_trial.rst>`_
+     - d1ed61e with ``eco/rtl.patch``, at 909 ps (commit 68a3c36)
+     - final, flow reports
+     - 30.4 (flow)
+     - 0
+     - 6.1 (FF, flow)
+     - 65 at global route
+     - 0 router markers
+     - 163.08 x 261.09
+     - 93,416 placed, 18,734 um2

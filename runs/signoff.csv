@@ -14,6 +14,21 @@ vdcm_decoder,setup_slack_ns,0.046675
 vdcm_decoder,synth_cells,81640
 vdcm_decoder,timed_endpoints,171527
 vdcm_decoder,wire_length_um,809011
+vdcm_decoder_1100,bench_cycles,4096
+vdcm_decoder_1100,bench_gpixel_per_s,4.4004
+vdcm_decoder_1100,cell_area_um2,18734.4
+vdcm_decoder_1100,core_area_um2,40336.2
+vdcm_decoder_1100,die_area_um2,42578.6
+vdcm_decoder_1100,excepted_endpoints,364
+vdcm_decoder_1100,exceptions,9
+vdcm_decoder_1100,hold_slack_ns,0.006139
+vdcm_decoder_1100,max_delays_ns,0.909
+vdcm_decoder_1100,period_ns,0.909
+vdcm_decoder_1100,power_mw,64.8194
+vdcm_decoder_1100,setup_slack_ns,0.030389
+vdcm_decoder_1100,synth_cells,81789
+vdcm_decoder_1100,timed_endpoints,171541
+vdcm_decoder_1100,wire_length_um,806010
 vdcm_decoder_eco1,bench_cycles,4096
 vdcm_decoder_eco1,bench_gpixel_per_s,4
 vdcm_decoder_eco1,cell_area_um2,18717.9

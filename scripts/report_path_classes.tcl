@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 # the built trees.
 set stage $::env(REPORT_STAGE)
 set near_margin 20.0
+set window 1000.0                     ;# worst path of a class looked for up to this slack
 
 if {[info exists ::env(REPORT_SPEF)]} {
     read_libraries SS
@@ -21,21 +22,24 @@ if {[info exists ::env(REPORT_SPEF)]} {
 }
 
 # CLASSES
-# First match wins, in this order. Patterns are on the start and end
-# points' full names; a port has no hierarchy.
+# A path between clk and hclk is a crossing. Otherwise the first match wins,
+# in this order. Patterns are on the start and end points' full names; a
+# port has no hierarchy.
 set classes {
     port         {start {^[a-z_]+(\[\d+\])?$}  end {^[a-z_]+(\[\d+\])?$}}
-    crossing     {start {u_config_sync|u_ahb_registers}  end {u_config_sync\.|u_ahb_registers}}
     pass_through {start {u_pass_through\.stage_a}  end {u_pass_through\.stage_b}}
     sram_read    {start {u_input_buffer\.|u_line_buffer\.}  end {}}
     prediction   {start {u_block_predictor\.}  end {u_block_predictor\.}}
     rate_control {start {u_rate\.}  end {u_rate\.|\.budget_q}}
     mode_qp      {start {mode|qp}  end {}}
-    transform    {start {u_dequantizer\.|u_inverse_transform\.}  end {u_inverse_transform\.}}
+    transform    {start {u_dequantizer\.|u_inverse_transform\.}  end {u_dequantizer\.|u_inverse_transform\.}}
     other        {start {.}  end {.}}
 }
 
-proc class_of {start end} {
+proc class_of {start end start_clock end_clock} {
+    if {$start_clock ne "" && $end_clock ne "" && $start_clock ne $end_clock} {
+        return crossing
+    }
     foreach {name patterns} $::classes {
         set start_pattern [dict get $patterns start]
         set end_pattern [dict get $patterns end]
@@ -53,19 +57,24 @@ proc class_of {start end} {
     return other
 }
 
-foreach {name patterns} $classes {
+foreach name [concat crossing [dict keys $classes]] {
     set failing($name) 0
     set near($name) 0
     set worst($name) ""
     set example($name) ""
 }
-set paths [find_timing_paths -path_delay max -slack_max $near_margin -group_path_count 1000000 -endpoint_path_count 1]
+set paths [find_timing_paths -path_delay max -slack_max $window -group_path_count 1000000 -endpoint_path_count 1]
 foreach path $paths {
     set start [string map {\\ {}} [get_full_name [get_property $path startpoint]]]
     set end [string map {\\ {}} [get_full_name [get_property $path endpoint]]]
     set slack [get_property $path slack]
-    set class [class_of $start $end]
-    incr near($class)
+    set start_clock [get_property $path startpoint_clock]
+    set end_clock [get_property $path endpoint_clock]
+    set class [class_of $start $end [expr {$start_clock eq "" ? "" : [get_name $start_clock]}] \
+        [expr {$end_clock eq "" ? "" : [get_name $end_clock]}]]
+    if {$slack < $near_margin} {
+        incr near($class)
+    }
     if {$slack < 0} {
         incr failing($class)
     }
@@ -77,7 +86,7 @@ foreach path $paths {
 
 set report [open $flow_dir/reports/path_classes_$stage.rpt w]
 puts $report [format "%-13s %8s %8s %10s  %s" class failing "<${near_margin}ps" worst_ps "worst path"]
-foreach {name patterns} $classes {
+foreach name [concat crossing [dict keys $classes]] {
     set shown [expr {$worst($name) eq "" ? "-" : [format %.1f $worst($name)]}]
     puts $report [format "%-13s %8d %8d %10s  %s" $name $failing($name) $near($name) $shown $example($name)]
 }

@@ -139,8 +139,16 @@ needs = ["build/1100/flow/final.def"]
 
 [[fault]]
 name = "grade_pin_on_wrong_edge"
-build = "make LEVEL=1100 damage-db DAMAGE_DB=build/1100/flow/final.odb DAMAGE_SCRIPT=tests/faults/move_pin.tcl"
+build = "make LEVEL=1100 damage-db DAMAGE_DB=build/1100/flow/8_resize.odb DAMAGE_SCRIPT=tests/faults/move_pin.tcl"
 command = "make LEVEL=1100 check-floorplan-built"
+says = "so_valid is on the west edge"
+needs = ["build/1100/flow/8_resize.odb"]
+release = true
+
+[[fault]]
+name = "grade_routed_pin_on_wrong_edge"
+build = "make LEVEL=1100 damage-db DAMAGE_DB=build/1100/flow/final.odb DAMAGE_SCRIPT=tests/faults/move_pin.tcl"
+command = "make LEVEL=1100 check-floorplan-built FLOORPLAN_DB=build/1100/flow/final.odb FLOORPLAN_STAGE=routed"
 says = "so_valid is on the west edge"
 needs = ["build/1100/flow/final.odb"]
 release = true
