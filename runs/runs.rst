@@ -168,3 +168,13 @@ clocks are ideal, so hold is only meaningful from the tree onwards.
      - 0 router markers
      - 163.08 x 261.09
      - 93,416 placed, 18,734 um2
+   * - `Release 1.2 <release_1_2.rst>`_
+     - d1ed61e with ``eco/rtl.patch`` (commit 84663c4)
+     - final at three levels, SIGNOFF PASS (``--release``) at each
+     - 46.7 (1.0, 1.1), 30.4 (grade), sign-off
+     - 0
+     - 4.8 (FF, 1.0, 1.1), 6.1 (FF, grade)
+     - 0
+     - 0
+     - 163.08 x 261.09
+     - 93,709 (1.0), 93,736 (1.1), 93,416 (grade)
