@@ -258,6 +258,10 @@ GDS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_*.lef) \
     $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
+# The stream script needs a Python with the klayout module. The records were
+# made with klayout 0.30.12.
+PYTHON_EXE ?= python3
+
 $(FLOW)/final.gds: $(FLOW)/final.def scripts/stream_gds.py
 	/usr/bin/time -f "%e s wall, %M kB peak" -o $(FLOW)/logs/gds.time \
 	    $(PYTHON_EXE) scripts/stream_gds.py --def $< --top vdcm_decoder \
