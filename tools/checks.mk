@@ -66,3 +66,43 @@ scan-shift-run: $(TB_DIR)/scan_shift_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
 	    +chains=$(SCAN_CHAIN_LIST) +stitch_report=$(SCAN_STITCH_REPORT) \
 	    > $(SCAN_SHIFT_DIR)/shift.log 2>&1 || { tail -n 40 $(SCAN_SHIFT_DIR)/shift.log; exit 1; }
 	$(call check_verdict,$(SCAN_SHIFT_DIR)/shift.log)
+
+# WORKLOAD ACTIVITY
+# The bench's workload test on a netlist, two-state from random values as
+# sign-off simulates netlists, with the activity of every net in SAIF. The
+# scanout window comes from a run of the RTL, where the probe prints the
+# first and last beat; the netlist is equal to the RTL, so its beats fall on
+# the same cycles. The whole run and the window run go side by side.
+ACTIVITY_NETLIST ?= $(SYNTH_DIR)/vdcm_decoder.v
+ACTIVITY_DIR ?= $(CHECKS_DIR)/activity
+ACTIVITY_WINDOW = $(CHECKS_DIR)/scanout_window.txt
+activity_sim = $(SIM) --seed $(CHECK_SEED) --timescale 1ns/1ps -nospecify --two-state=random:$(CHECK_SEED) \
+    --two-state-module vdcm_decoder --top vdcm_decoder_tb --top scanout_window \
+    $(TB_DIR)/vdcm_decoder_tb.sv scripts/scanout_window.sv $(1) $(CELL_MODELS) $(MACRO_MODELS) \
+    +test=workload --activity-scope vdcm_decoder_tb.dut
+
+$(ACTIVITY_WINDOW): $(RTL_FILES) $(TB_DIR)/vdcm_decoder_tb.sv scripts/scanout_window.sv $(CELL_MODELS) $(MACRO_MODELS)
+	@mkdir -p $(@D)
+	$(SIM) --seed $(CHECK_SEED) --timescale 1ns/1ps --two-state=random:$(CHECK_SEED) --two-state-module vdcm_decoder \
+	    --top vdcm_decoder_tb --top scanout_window \
+	    $(TB_DIR)/vdcm_decoder_tb.sv scripts/scanout_window.sv $(RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS) +test=workload \
+	    > $(CHECKS_DIR)/scanout_window.log 2>&1 || { tail -n 30 $(CHECKS_DIR)/scanout_window.log; exit 1; }
+	@grep -q '^BENCH PASS' $(CHECKS_DIR)/scanout_window.log || { tail -n 30 $(CHECKS_DIR)/scanout_window.log; exit 1; }
+	sed -n 's/^SCANOUT beats \([0-9]*\) first \([0-9.]*\) last \([0-9.]*\) ns/\1 \2 \3/p' $(CHECKS_DIR)/scanout_window.log > $@
+	@test -s $@ || { echo "FAIL: no SCANOUT line in $(CHECKS_DIR)/scanout_window.log"; rm -f $@; exit 1; }
+
+.PHONY: activity-run
+activity-run: $(ACTIVITY_WINDOW) $(TB_DIR)/vdcm_decoder_tb.sv scripts/scanout_window.sv $(CELL_MODELS) $(MACRO_MODELS)
+	@mkdir -p $(ACTIVITY_DIR)
+	read beats first last < $(ACTIVITY_WINDOW); \
+	    start=$$(python3 -c "print(round($$first * 1000))"); stop=$$(python3 -c "print($$last + 1.0)"); \
+	    echo "scanout: $$beats beats from $$first to $$stop ns"; \
+	    $(call activity_sim,$(ACTIVITY_NETLIST)) --activity $(ACTIVITY_DIR)/workload.saif \
+	    > $(ACTIVITY_DIR)/workload.log 2>&1 & whole=$$!; \
+	    $(call activity_sim,$(ACTIVITY_NETLIST)) --activity $(ACTIVITY_DIR)/scanout.saif --activity-from $$start \
+	    +scanout_stop_ns=$$stop > $(ACTIVITY_DIR)/scanout.log 2>&1 & window=$$!; \
+	    status=0; wait $$whole || status=1; wait $$window || status=1; \
+	    test $$status -eq 0 || { tail -n 30 $(ACTIVITY_DIR)/workload.log $(ACTIVITY_DIR)/scanout.log; exit 1; }
+	@grep -q '^BENCH PASS' $(ACTIVITY_DIR)/workload.log || { tail -n 30 $(ACTIVITY_DIR)/workload.log; exit 1; }
+	@grep "^SCANOUT beats $$(cut -d ' ' -f 1-3 $(ACTIVITY_WINDOW) | sed 's/ \([0-9.]*\) \([0-9.]*\)$$/ first \1 last \2/') ns" \
+	    $(ACTIVITY_DIR)/workload.log || { echo "FAIL: the netlist's scanout beats are not those of the RTL"; exit 1; }

@@ -36,6 +36,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# A level that gates its enable flops names its settings here
+if {[info exists ::env(SYNTH_CLOCK_GATING)]} {
+    source $::env(SYNTH_CLOCK_GATING)
+}
+
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc_file
 

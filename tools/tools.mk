@@ -55,3 +55,14 @@ equivalence: $(NETLIST)
 	python3 tools/eqcheck/job.py --netlist $(NETLIST) --dir $(EQ_DIR) --hints $(SYNTH_DIR)/hints \
 	    --threads $(THREADS) --budget $(EQ_BUDGET_S) $(CELL_LIBS) $(MACRO_LIBS)
 	cd $$(realpath $(EQ_DIR)) && $(EQ) --config job.yaml
+
+# GATE DUTY
+# The list of registers that keep their enable mux at the low-power level
+# comes from a synthesis that gates every enable group. make gate-duty
+# simulates that netlist on the workload and compares the list.
+DUTY_DIR = $(BUILD)/duty
+
+$(DUTY_DIR)/synth/vdcm_decoder.v: $(SYNTH_DIR)/inputs.sha256
+	@mkdir -p $(@D)
+	SYNTH_UNGATED_LIST=/dev/null $(SYNTH) tools/synth.tcl $(DUTY_DIR)/synth $(THREADS) $(SYNTH_SDC) $(RTL_FILES) \
+	    > $(DUTY_DIR)/synth/synth.log 2>&1 || { tail -20 $(DUTY_DIR)/synth/synth.log; exit 1; }
