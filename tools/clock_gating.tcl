@@ -1,5 +1,5 @@
 # CLOCK GATING
-# Enable flops of four bits or more get an inferred gate of the RTL wrapper's
+# Enable flops of three bits or more get an inferred gate of the RTL wrapper's
 # LVT cell, since synthesis would otherwise pick SLVT gates and the clock path
 # is LVT. A gate drives at most 32 flops, so the tree builder can hang each
 # one on a single leaf net. Groups whose enable is true in half the workload's
@@ -19,4 +19,4 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
-set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4 -max_bits 32 -except $ungated
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 3 -max_bits 32 -except $ungated
