@@ -21,6 +21,22 @@ proc pin_net {inst pin} {
 
 set scan_enable [net_of_port $scan_enable_port]
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the gates that it infers low. Each moves
+# to scan_en, so that shift opens every gate and clocks every flop.
+set gates_moved 0
+foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    if {[$test_enable getNet] ne $scan_enable} {
+        $test_enable disconnect
+        $test_enable connect $scan_enable
+        incr gates_moved
+    }
+}
+
 # SWAP
 # SDFH has only QN. DFFHQN keeps its polarity. A flop with Q gets an inverter
 # in front of D, so the new QN still carries the old Q.
@@ -87,6 +103,7 @@ dict for {master count} $swapped {
     puts $report [format "%-26s %6d" $master $count]
 }
 puts $report [format "%-26s %6d" "inverters for Q outputs" $inverted]
+puts $report [format "%-26s %6d" "clock gates moved to $scan_enable_port" $gates_moved]
 puts $report [format "%-26s %6d" "loads on $scan_enable_port" [llength [$scan_enable getITerms]]]
 close $report
 puts [exec cat $flow_dir/reports/scan_swap.rpt]

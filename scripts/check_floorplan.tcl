@@ -314,6 +314,56 @@ dict for {domain counts} $lengths {
 }
 result scan $faults "$chain_count chains: [join $summary {, }][expr {$routed ? {; balance left to check_chain_balance.py} : {}}]"
 
+# SCAN ENABLE
+# Every scan flop and every clock gate takes scan_en through buffers, or an
+# even number of inverters, so that shift clocks and shifts every flop.
+set faults {}
+set reached {}
+set frontier [list [[[block] findBTerm $scan_enable_port] getNet] 0]
+while {[llength $frontier] > 0} {
+    set next {}
+    foreach {net inversions} $frontier {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB|INV)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet] [expr {$inversions + [string match INV* $master]}]
+                    }
+                }
+            } elseif {$inversions % 2 == 0} {
+                dict set reached [$inst getName]/[[$iterm getMTerm] getName] 1
+            }
+        }
+    }
+    set frontier $next
+}
+set gates 0
+set flops 0
+foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        incr gates
+        set kind "clock gate"
+    } elseif {[string match SDF* $master]} {
+        incr flops
+        set kind "scan flop"
+    } else {
+        continue
+    }
+    if {![dict exists $reached [$inst getName]/SE]} {
+        lappend faults "$kind [$inst getName] takes SE from [[[$inst findITerm SE] getNet] getName], not $scan_enable_port"
+    }
+}
+if {[llength $faults] > 5} {
+    set faults [linsert [lrange $faults 0 3] 0 "[llength $faults] cells miss $scan_enable_port"]
+}
+result scan_enable $faults "$scan_enable_port reaches the SE pins of $gates clock gates and $flops scan flops"
+
 # VERDICT
 set failed 0
 foreach row $results {
