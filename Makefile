@@ -3,7 +3,10 @@
 # 1.1 under build/eco1 from a patched copy of the RTL and bench and the
 # routed 1.0 layout, and reuses every rule below from fill on. LEVEL=1100
 # builds the 1.1 GHz grade under build/1100 afresh from the same patched
-# copy, with its own constraints and the grade's flow settings.
+# copy, with its own constraints and the grade's flow settings. LEVEL=lp
+# builds the low-power implementation under build/lp from that copy too, at
+# 1.0 GHz with 1.0's constraints, inferred clock gates and its own flow
+# settings.
 LEVEL ?= base
 BASE_BUILD := build
 ifeq ($(LEVEL),eco1)
@@ -12,6 +15,10 @@ TB_DIR := $(BUILD)/src/tb
 endif
 ifeq ($(LEVEL),1100)
 BUILD := $(BASE_BUILD)/1100
+TB_DIR := $(BASE_BUILD)/eco1/src/tb
+endif
+ifeq ($(LEVEL),lp)
+BUILD := $(BASE_BUILD)/lp
 TB_DIR := $(BASE_BUILD)/eco1/src/tb
 endif
 
@@ -59,12 +66,24 @@ export FLOW_GRADE := 1100
 $(SYNTH_NETLIST): | $(BASE_BUILD)/eco1/src/patched
 endif
 
+ifeq ($(LEVEL),lp)
+RTL_FILES = $(sort $(wildcard $(BASE_BUILD)/eco1/src/rtl/*.v))
+SIGNOFF_CONFIG := signoff/vdcm_decoder_lp.toml
+SIGNOFF_NAME := vdcm_decoder_lp
+HANDOFF_FOLDER := handoff_lp
+# The level's settings, read by flow/config.tcl and by synthesis
+export FLOW_GRADE := lp
+export SYNTH_CLOCK_GATING := $(abspath tools/clock_gating.tcl)
+SYNTH_INPUTS += tools/clock_gating.tcl tools/ungated_registers.txt
+$(SYNTH_NETLIST): | $(BASE_BUILD)/eco1/src/patched
+endif
+
 export FLOW_DIR := $(abspath $(FLOW))
 export FLOW_NETLIST := $(abspath $(SYNTH_NETLIST))
 export FLOW_SDC := $(abspath $(SDC))
 export FLOW_SHIFT_SDC := $(abspath $(SHIFT_SDC))
 
-COMMON := flow/common.tcl flow/config.tcl
+COMMON := flow/common.tcl flow/config.tcl $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl)
 
 # CONTENT STAMPS
 # A stage reruns when the sha256 of its inputs changes, never for a date
@@ -313,6 +332,60 @@ $(FLOW)/reports/hold_cells_final.rpt: $(FLOW)/final.odb $(FLOW)/final.spef scrip
 	REPORT_STAGE=final REPORT_SPEF=$(FLOW_DIR)/final.spef REPORT_FILE=$(abspath $@) \
 	    $(PNR) scripts/report_hold_buffers.tcl > $(FLOW)/logs/hold_cells.log 2>&1 || { tail -n 20 $(FLOW)/logs/hold_cells.log; exit 1; }
 
+# WORKLOAD POWER
+# The power of a stage on the workload's own activity: the bench's workload
+# test simulated on that stage's netlist, then the power of every cell at TT
+# by class, for the whole run and for the scanout beats alone. Placed stages
+# estimate their wires, and the final one reads its SPEF. make power-report
+# POWER_STAGE=9_detail_place (or 10_clock_tree, final) writes both.
+POWER_DIR := $(BUILD)/power
+POWER_STAGE ?= final
+ifeq ($(LEVEL),lp)
+LEVEL_FINAL := $(POWER_DIR)/final_workload.rpt
+endif
+
+$(POWER_DIR)/%.v: $(FLOW)/%.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$(abspath $<) NETLIST_FILE=$(abspath $@) $(PNR) scripts/write_netlist.tcl > $(POWER_DIR)/netlist_$*.log 2>&1 \
+	    || { tail -n 20 $(POWER_DIR)/netlist_$*.log; exit 1; }
+
+$(POWER_DIR)/%/workload.saif: $(POWER_DIR)/%.v $(TB_DIR)/vdcm_decoder_tb.sv scripts/scanout_window.sv
+	$(MAKE) activity-run ACTIVITY_NETLIST=$< ACTIVITY_DIR=$(POWER_DIR)/$*
+$(POWER_DIR)/%/scanout.saif: $(POWER_DIR)/%/workload.saif ;
+
+.PRECIOUS: $(POWER_DIR)/%.v $(POWER_DIR)/%/workload.saif $(POWER_DIR)/%/scanout.saif
+
+power_spef = $(if $(filter final,$(1)),POWER_SPEF=$(FLOW_DIR)/final.spef)
+
+$(POWER_DIR)/%_workload.rpt $(POWER_DIR)/%_scanout.rpt: $(POWER_DIR)/%/workload.saif $(FLOW)/%.odb \
+        scripts/report_power_split.tcl $(SYNTH_DIR)/registers.tsv
+	$(foreach window,workload scanout,POWER_STAGE=$* POWER_SAIF=$(abspath $(POWER_DIR)/$*/$(window).saif) \
+	    POWER_REGISTERS=$(abspath $(SYNTH_DIR)/registers.tsv) POWER_REPORT=$(abspath $(POWER_DIR)/$*_$(window).rpt) \
+	    $(call power_spef,$*) $(PNR) scripts/report_power_split.tcl > $(POWER_DIR)/power_$*_$(window).log 2>&1 \
+	    || { tail -n 20 $(POWER_DIR)/power_$*_$(window).log; exit 1; };)
+
+.PHONY: power-report
+power-report: $(POWER_DIR)/$(POWER_STAGE)_workload.rpt
+	@cat $(POWER_DIR)/$(POWER_STAGE)_workload.rpt $(POWER_DIR)/$(POWER_STAGE)_scanout.rpt
+
+# GATE DUTY
+# Each enable group's duty in the workload run, and the groups at half the
+# cycles or more that keep their mux. make gate-duty fails when the list in
+# tools/ differs from the measurement; make gate-duty-commit renews it.
+.PHONY: gate-duty gate-duty-commit
+$(DUTY_DIR)/gate_duty.rpt: $(DUTY_DIR)/synth/vdcm_decoder.v scripts/gate_duty.py
+	$(MAKE) activity-run ACTIVITY_NETLIST=$< ACTIVITY_DIR=$(DUTY_DIR)/activity
+	python3 scripts/gate_duty.py --netlist $< --registers $(DUTY_DIR)/synth/registers.tsv \
+	    --saif $(DUTY_DIR)/activity/workload.saif --report $@ --ungated $(DUTY_DIR)/ungated_registers.txt
+
+gate-duty: $(DUTY_DIR)/gate_duty.rpt
+	diff tools/ungated_registers.txt $(DUTY_DIR)/ungated_registers.txt \
+	    || { echo "FAIL: tools/ungated_registers.txt is not the measured list; make gate-duty-commit renews it"; exit 1; }
+	@echo "PASS: tools/ungated_registers.txt is the list that the workload's duty gives"
+
+gate-duty-commit: $(DUTY_DIR)/gate_duty.rpt
+	cp $(DUTY_DIR)/ungated_registers.txt tools/ungated_registers.txt
+
 # HAND-OFF VIEWS
 # What a chip team integrates from: an abstract LEF, a Liberty timing model
 # at SS, TT and FF (one corner a session) and the SDC of each mode. Each view
@@ -329,6 +402,9 @@ endif
 ifeq ($(LEVEL),1100)
 HANDOFF_SOURCES += eco/rtl.patch
 endif
+ifeq ($(LEVEL),lp)
+HANDOFF_SOURCES += eco/rtl.patch tools/clock_gating.tcl tools/ungated_registers.txt
+endif
 HANDOFF_VIEWS := vdcm_decoder.lef vdcm_decoder_ss.lib vdcm_decoder_tt.lib vdcm_decoder_ff.lib \
     vdcm_decoder_func.sdc vdcm_decoder_shift.sdc
 handoff_commit = $(or $(RELEASE_SOURCES_$(LEVEL)),$(shell git log -1 --format=%H -- $(HANDOFF_SOURCES) 2>/dev/null)$(if \
@@ -336,13 +412,15 @@ handoff_commit = $(or $(RELEASE_SOURCES_$(LEVEL)),$(shell git log -1 --format=%H
 
 # RELEASED LEVELS
 # A released level's views name the commit of its release's sources, so that
-# a later commit to the shared flow (a grade's settings) leaves handoff/ and
-# handoff_1_1/ as they were. The stamp holds only while the level rebuilds
-# its release: make handoff compares its GDS, netlist and SPEF with the
-# SHA-256 of runs/release_1_1.sha256 and stops on any difference.
+# a later commit to the shared flow (another level's settings) leaves
+# handoff/, handoff_1_1/ and handoff_1100/ as they were. The stamp holds only
+# while the level rebuilds its release: make handoff compares its GDS,
+# netlist and SPEF with the SHA-256 of runs/release_1_2.sha256 and stops on
+# any difference.
 RELEASE_SOURCES_base := a3c1eb498db40d7bd742d0550c012d59fd4629f1
 RELEASE_SOURCES_eco1 := a545d4cedf672056836b8a04e73198e4cd6f956a
-RELEASE_SUMS := runs/release_1_1.sha256
+RELEASE_SOURCES_1100 := 68a3c36748b729568b15325f15ba4895f9e97cb0
+RELEASE_SUMS := runs/release_1_2.sha256
 
 $(HANDOFF_RAW)/vdcm_decoder_%.lib: $(FLOW)/final.odb $(FLOW)/final.spef flow/handoff.tcl $(COMMON) $(SDC)
 	@mkdir -p $(HANDOFF_RAW)
@@ -447,27 +525,34 @@ signoff: signoff-level
 else
 LEVEL_CHECKS := check-power-sources check-vt-final check-floorplan check-port-budgets check-chain-balance reset-x scan-shift
 
-ifeq ($(LEVEL),1100)
+ifneq ($(filter 1100 lp,$(LEVEL)),)
 LEVEL_CHECKS += check-floorplan-routed
 signoff: signoff-level
 else
 # Release 1.0, then the ECO of release 1.1 on its database. The 1.1 GHz grade
-# needs nothing from either, so its flow runs alongside on threads of its
-# own. Its sign-off reads the 1.0 layout for its frozen pins and outline, so
-# it runs last, one sign-off at a time.
-GRADE_THREADS ?= 6
+# and the low-power level need nothing from either, so their flows run one
+# after the other alongside, on threads of their own. Their sign-offs read
+# the 1.0 layout for their frozen pins and outline, so they run last, one
+# sign-off at a time.
+SIDE_THREADS ?= 6
 GRADE_FLOW_LOG := $(BASE_BUILD)/1100/flow.log
+LP_FLOW_LOG := $(BASE_BUILD)/lp/flow.log
 signoff:
 	$(MAKE) eco-sources
-	@mkdir -p $(BASE_BUILD)/1100
-	/usr/bin/time -f "grade flow: %e s wall, %M kB peak" -o $(BASE_BUILD)/1100/flow.time \
-	    $(MAKE) LEVEL=1100 THREADS=$(GRADE_THREADS) signoff-inputs > $(GRADE_FLOW_LOG) 2>&1 & grade=$$!; \
+	@mkdir -p $(BASE_BUILD)/1100 $(BASE_BUILD)/lp
+	{ /usr/bin/time -f "grade flow: %e s wall, %M kB peak" -o $(BASE_BUILD)/1100/flow.time \
+	    $(MAKE) LEVEL=1100 THREADS=$(SIDE_THREADS) signoff-inputs > $(GRADE_FLOW_LOG) 2>&1 \
+	    || { tail -n 40 $(GRADE_FLOW_LOG); echo "FAIL: the grade's flow stopped"; exit 1; }; \
+	    /usr/bin/time -f "low-power flow: %e s wall, %M kB peak" -o $(BASE_BUILD)/lp/flow.time \
+	    $(MAKE) LEVEL=lp THREADS=$(SIDE_THREADS) signoff-inputs > $(LP_FLOW_LOG) 2>&1 \
+	    || { tail -n 40 $(LP_FLOW_LOG); echo "FAIL: the low-power level's flow stopped"; exit 1; }; } & side=$$!; \
 	status=0; { $(MAKE) signoff-level && $(MAKE) LEVEL=eco1 signoff-level; } || status=$$?; \
-	grade_status=0; wait $$grade || grade_status=$$?; \
-	cat $(BASE_BUILD)/1100/flow.time; \
-	test $$grade_status -eq 0 || { tail -n 40 $(GRADE_FLOW_LOG); echo "FAIL: the grade's flow stopped"; }; \
-	test $$status -eq 0 && test $$grade_status -eq 0
-	$(MAKE) LEVEL=1100 signoff-level
+	side_status=0; wait $$side || side_status=$$?; \
+	cat $(BASE_BUILD)/1100/flow.time $(BASE_BUILD)/lp/flow.time 2>/dev/null || true; \
+	test $$status -eq 0 && test $$side_status -eq 0
+	status=0; $(MAKE) LEVEL=1100 signoff-level || status=$$?; \
+	$(MAKE) LEVEL=lp signoff-level || status=$$?; \
+	test $$status -eq 0
 endif
 endif
 
@@ -561,7 +646,7 @@ CI_GRADE_BENCH_OUT := $(BUILD)/signoff-ci-1100-bench
 CI_GRADE_EARLY_OUT := $(BUILD)/signoff-ci-1100-early
 CI_GRADE_LOG := $(BUILD)/ci-1100.log
 
-.PHONY: ci ci-grade
+.PHONY: ci ci-grade ci-lp
 ci:
 	@mkdir -p $(BUILD)
 	$(MAKE) eco-sources
@@ -570,6 +655,7 @@ ci:
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 2 --only lock,design,bench --out $(CI_ECO_BENCH_OUT) \
 	    > $(BUILD)/signoff-ci-eco1-bench.log 2>&1 & eco_bench=$$!; \
 	$(MAKE) ci-grade > $(CI_GRADE_LOG) 2>&1 & grade=$$!; \
+	$(MAKE) ci-lp > $(CI_LP_LOG) 2>&1 & low_power=$$!; \
 	flow_status=0; \
 	$(MAKE) place-global && $(MAKE) equivalence NETLIST=$(FLOW)/8_resize.v \
 	    && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW)/8_resize.def --out $(CI_EARLY_OUT) \
@@ -581,14 +667,37 @@ ci:
 	bench_status=0; wait $$bench || bench_status=$$?; \
 	eco_bench_status=0; wait $$eco_bench || eco_bench_status=$$?; \
 	grade_status=0; wait $$grade || grade_status=$$?; \
+	lp_status=0; wait $$low_power || lp_status=$$?; \
 	tail -n 25 $(BUILD)/signoff-ci-bench.log; \
 	tail -n 8 $(BUILD)/signoff-ci-eco1-bench.log; \
 	tail -n 30 $(CI_GRADE_LOG); \
+	tail -n 30 $(CI_LP_LOG); \
 	echo "bench and mutants: exit $$bench_status; flow, equivalence, early sign-off, floorplan check: exit $$flow_status"; \
 	echo "release 1.1 bench: exit $$eco_bench_status; its synthesis, reset from X and early sign-off: exit $$eco_status"; \
 	echo "1.1 GHz grade bench, flow, equivalence, early sign-off, floorplan and scan check: exit $$grade_status"; \
+	echo "low-power level design, flow, equivalence, early sign-off, floorplan and scan check: exit $$lp_status"; \
 	test $$bench_status -eq 0 && test $$flow_status -eq 0 && test $$eco_bench_status -eq 0 && test $$eco_status -eq 0 \
-	    && test $$grade_status -eq 0
+	    && test $$grade_status -eq 0 && test $$lp_status -eq 0
+
+# The low-power level's part of CI: its gated synthesis and flow through
+# global placement, equivalence of that netlist, the early sign-off and the
+# floorplan and scan check, which traces scan_en to every clock gate. Its
+# bench is release 1.1's, which the eco1 run above covers with the same
+# design file, so only its lock and design checks run here.
+LP_SIGNOFF_CONFIG := signoff/vdcm_decoder_lp.toml
+CI_LP_DESIGN_OUT := $(BUILD)/signoff-ci-lp-design
+CI_LP_EARLY_OUT := $(BUILD)/signoff-ci-lp-early
+CI_LP_LOG := $(BUILD)/ci-lp.log
+
+ci-lp:
+	signoff run $(LP_SIGNOFF_CONFIG) -j 1 --only lock,design --out $(CI_LP_DESIGN_OUT) \
+	    > $(BUILD)/signoff-ci-lp-design.log 2>&1 || { tail -n 20 $(BUILD)/signoff-ci-lp-design.log; exit 1; }
+	tail -n 4 $(BUILD)/signoff-ci-lp-design.log
+	$(MAKE) LEVEL=lp place-global
+	$(MAKE) LEVEL=lp equivalence NETLIST=$(BASE_BUILD)/lp/flow/8_resize.v
+	signoff run $(LP_SIGNOFF_CONFIG) -j $(THREADS) --early $(BASE_BUILD)/lp/flow/8_resize.def --out $(CI_LP_EARLY_OUT)
+	$(MAKE) LEVEL=lp check-floorplan
+	$(MAKE) LEVEL=lp scan-shift
 
 # The grade's part of CI, on its own build folder
 ci-grade:

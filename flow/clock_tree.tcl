@@ -151,6 +151,35 @@ foreach entry $macro_clocks {
     [lindex $entry 0] disconnect
 }
 
+# CLOCK GATES AT THEIR SINKS
+# The placer puts a gate between its enable logic and its registers. Where
+# the level asks for it, each gate moves to the centre of its registers, so
+# that the gated net, which switches with the clock, is short, and the
+# enable, which switches seldom, takes the longer wire.
+if {$clock_gates_at_sinks} {
+    set moved 0
+    foreach inst [[block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set sinks {}
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend sinks $iterm
+            }
+        }
+        if {[llength $sinks] == 0} {
+            continue
+        }
+        lassign [centroid $sinks] x y
+        set box [$inst getBBox]
+        $inst setLocation [expr {round($x - [$box getDX] / 2)}] [expr {round($y - [$box getDY] / 2)}]
+        incr moved
+    }
+    detailed_placement
+    puts "clock gates moved to the centre of their registers: $moved"
+}
+
 # TRUNK
 # The clk root sits in the mid-height channel at the die centre. It drives
 # one branch buffer for each quadrant and for the strips north and south of
@@ -199,7 +228,20 @@ set_dont_touch [get_cells $trunk]
 # TREES
 # Every gate's output gets its own balanced branch. hclk has its sinks in the
 # west and gets a tree from its port.
-clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_branch_buffer -max_skew $clock_max_skew
+set tree_options [list -buf_list $clock_tree_buffers -root_buf $clock_branch_buffer -max_skew $clock_max_skew]
+if {$clock_sink_cluster_size ne ""} {
+    lappend tree_options -sink_clustering_size $clock_sink_cluster_size
+}
+if {$clock_sink_cluster_diameter ne ""} {
+    lappend tree_options -sink_clustering_max_diameter $clock_sink_cluster_diameter
+}
+if {$clock_sink_buffer ne ""} {
+    lappend tree_options -sink_clustering_buffer $clock_sink_buffer
+}
+if {$clock_max_slew ne ""} {
+    lappend tree_options -max_slew $clock_max_slew
+}
+clock_tree_synthesis {*}$tree_options
 
 foreach entry $macro_clocks {
     lassign $entry iterm net
@@ -568,10 +610,16 @@ estimate_parasitics -placement
 
 # REPAIR
 # Setup first, then hold, in both modes at both corners and with a small
-# margin. The ECO round after routing takes what the extracted wires show.
+# margin. Where the level asks for power recovery, a second setup repair
+# gives the slack beyond the recovery margin to power. The ECO round after
+# routing takes what the extracted wires show.
 report_clock_skew
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {$power_recovery} {
+    set_opt_config -spend_slack 1
+    repair_timing -setup -setup_margin $power_recovery_margin
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

@@ -97,6 +97,11 @@ set clock_branch_buffer BUFx12_ASAP7_75t_L
 set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_gate_dont_use {ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL}   ;# clock gates stay LVT when the builder sizes them
 set clock_max_skew 30
+set clock_gates_at_sinks 0            ;# move each clock gate to the centre of its registers before the trees
+set clock_sink_cluster_size {}        ;# registers under a leaf buffer, or the builder's own choice
+set clock_sink_cluster_diameter {}    ;# microns
+set clock_sink_buffer {}              ;# leaf buffer, or the builder's own choice
+set clock_max_slew {}                 ;# ps at the registers, or the builder's aim from the libraries
 set clock_trunk_layers M5-M7
 set scan_enable_leaf_buffer BUFx4_ASAP7_75t_R
 set scan_enable_branch_buffer BUFx8_ASAP7_75t_R
@@ -108,6 +113,8 @@ set setup_margin 10
 set hold_margin 5
 set eco_hold_margin 2                 ;# on sign-off's parasitics the ECO's session read hold within 0.5 ps of sign-off; 1.5 ps more for the rerouted wires
 set hold_cells {HB*xp67_ASAP7_75t_R}  ;# delay cells, barred with the other *xp* cells except for hold repair
+set power_recovery 0                  ;# 1: repairs after the tree give setup slack beyond the margin to power
+set power_recovery_margin 20          ;# setup slack in ps that recovery keeps
 
 # ROUTING
 set global_route_adjustments {}       ;# layer range and share of its tracks held back
@@ -124,10 +131,11 @@ set ir_macro_power {fakeram_256x64 5.4e-3 fakeram7_128x64 3.9e-3}   ;# watts: es
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
-# SPEED GRADES
-# A grade is the same block for a faster clock. Its file changes only the
-# settings above that the grade needs, each with its reason, so the released
-# levels, which set no grade, build as before.
+# GRADES AND IMPLEMENTATIONS
+# A grade is the same block for a faster clock, and the low-power level the
+# same block built for less power. Each one's file changes only the settings
+# above that it needs, each with its reason, so the released levels, which
+# set none, build as before.
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
     source [file join [file dirname [info script]] grade_$::env(FLOW_GRADE).tcl]
 }
