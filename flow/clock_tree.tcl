@@ -610,16 +610,10 @@ estimate_parasitics -placement
 
 # REPAIR
 # Setup first, then hold, in both modes at both corners and with a small
-# margin. Where the level asks for power recovery, a second setup repair
-# gives the slack beyond the recovery margin to power. The ECO round after
-# routing takes what the extracted wires show.
+# margin. The ECO round after routing takes what the extracted wires show.
 report_clock_skew
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-if {$power_recovery} {
-    set_opt_config -spend_slack 1
-    repair_timing -setup -setup_margin $power_recovery_margin
-}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

@@ -113,8 +113,6 @@ set setup_margin 10
 set hold_margin 5
 set eco_hold_margin 2                 ;# on sign-off's parasitics the ECO's session read hold within 0.5 ps of sign-off; 1.5 ps more for the rerouted wires
 set hold_cells {HB*xp67_ASAP7_75t_R}  ;# delay cells, barred with the other *xp* cells except for hold repair
-set power_recovery 0                  ;# 1: repairs after the tree give setup slack beyond the margin to power
-set power_recovery_margin 20          ;# setup slack in ps that recovery keeps
 
 # ROUTING
 set global_route_adjustments {}       ;# layer range and share of its tracks held back

@@ -22,7 +22,7 @@ proc misses {} {
 set before [slack_figures]
 set left [misses]
 puts "setup, hold (under the ECO margin), slew, load and fanout misses on the extracted wires: $left"
-if {$left == 0 && !$power_recovery} {
+if {$left == 0} {
     write_figures $flow_dir/reports/14_eco.rpt [concat [list "nothing to repair"] $before [list [cell_figures]]]
     save_stage 14_eco
     exit
@@ -36,15 +36,6 @@ set pins_before [net_pins]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-
-# POWER RECOVERY
-# Where the level asks for it, setup repair gives the slack beyond the
-# recovery margin to power: cells on paths with slack are sized down and
-# swapped toward RVT, before the hold repair.
-if {$power_recovery} {
-    set_opt_config -spend_slack 1
-    repair_timing -setup -setup_margin $power_recovery_margin
-}
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 set touched 0

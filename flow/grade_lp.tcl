@@ -9,9 +9,3 @@ set clock_gates_at_sinks 1
 # buffers in place of 2,682, its power fell by 0.44 mW, and its skew stayed
 # at 27 ps, inside the 30 ps bound that hold at FF needs.
 set clock_max_slew 60
-
-# REPAIR
-# After each setup repair behind the tree, slack beyond 20 ps at SS goes to
-# power, so the level keeps the margin that the plan asks for.
-set power_recovery 1
-set power_recovery_margin 20
