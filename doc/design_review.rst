@@ -406,3 +406,75 @@ slot of releases 1.0 and 1.1.
      - minor
      - The integration notes give the round-trip bound in ns for each grade.
      - integration notes, section 1.1 GHz grade
+
+Low-power level review
+----------------------
+
+A review of the plan for the low-power level (``vdcm_decoder_lp``) found
+the cases below, and the plan was changed as stated. The level is a new
+implementation of the release 1.1 sources at 1.0 GHz, in the slot of
+release 1.1, with a power goal of 55.5 mW on the workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Synthesis ties the test enable of every clock gate that it infers
+       low, and the scan swap connects only the flops' SE pins. In shift a
+       gate in front of ``u_rate.fullness_q`` opens only when its functional
+       enable is true (4.9% of workload cycles), so about 3,400 flops would
+       hold instead of shifting.
+     - serious
+     - The scan swap stage moves the SE pin of every clock gate that is not
+       on ``scan_en`` to it. The floorplan and scan check traces ``scan_en``
+       through buffers and inverter pairs and fails on any clock gate or
+       scan flop that it does not reach.
+     - scan shift through every chain of the level's placed and final
+       netlists; sign-off faults ``lp_clock_gate_test_enable_tied`` and
+       ``lp_routed_clock_gate_test_enable_tied``
+   * - L2
+     - The first goal, 55.0 mW, needed 4.3 mW from the cells, and gating
+       every enable flop gives 3.1 to 3.6 mW. 574 repair buffers drive the
+       pass-through bus, which the bench loads with random data, and cell
+       leakage is 0.15 mW, so neither could make up the rest.
+     - serious
+     - The goal is 55.5 mW. The clock tree is named as the next lever, and
+       a trial prices each lever on the workload's activity before detailed
+       routing.
+     - sign-off's ``goals`` check at ``vdcm_decoder_lp``; run record
+       "Low-power level: trial"
+   * - L3
+     - Gating by group size alone gates enables that are true in most
+       cycles. ``level_width_q`` of ``u_luma``, ``u_co`` and ``u_cg`` loads in
+       93% of cycles and launches the worst 1.0 path, so a gate there saves
+       little and adds a clock stage to that path's launch.
+     - serious
+     - Only groups whose enable is true in under half the workload's cycles
+       get a gate. The others, with their duty, are listed in
+       ``tools/ungated_registers.txt``, which ``make LEVEL=lp gate-duty``
+       measures and compares.
+     - run record "Low-power level: trial" with the list of gated and
+       ungated groups; sign-off's ``slack`` check
+   * - l1
+     - With all three Vt libraries read, synthesis picked SLVT gates
+       (``ICGx3`` SLVT) for the inferred gates, where the clock path is LVT.
+     - minor
+     - The inferred gates use ``ICGx2_ASAP7_75t_L``, the cell of the RTL's
+       ``clock_gate`` wrapper, with groups of 3 to 32 bits. The tree builder
+       sizes gates among the LVT cells only.
+     - the level's netlist (``ICG*`` cells all LVT); sign-off's Vt check
+   * - l2
+     - The plan called ``power_mw`` the power of the sustained decode, but
+       sign-off averages the whole workload run, whose 10,737 cycles hold
+       8,192 scanout beats and the reset, configuration and prefetch.
+     - minor
+     - The plan says so, and the run records give the power over the
+       scanout beats beside the whole run's, both from the flow's own power
+       report.
+     - run records "Low-power level: trial" and "Low-power level: routed"

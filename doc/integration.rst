@@ -493,3 +493,98 @@ point on average. The static drop with ideal supplies at those points is
 4.1 mV (0.59%) on VDD and 4.3 mV (0.61%) on VSS. The workload's energy is
 the same as at 1.0 GHz (637 nJ), since the grade does the same work in
 fewer ns.
+
+Low-power level
+---------------
+
+The low-power level ``vdcm_decoder_lp`` is the release 1.1 function built
+afresh at 1.0 GHz for less power on the workload. A chip takes release 1.1
+or the low-power level in the same slot with the same function: the
+outline, every pin's position, layer and order, and the power grid and its
+feed points are those of release 1.1, and sign-off's frozen check holds the
+pins, pin order and outline to the 1.0 layout. The constraints, port
+budgets, reset rules and scan ports are release 1.1's. The figures in this
+section come from the level's routed layout (run record "Low-power level:
+routed").
+
+Views
+~~~~~
+
+The level's views are in ``handoff_lp/``, under the same file names: the
+abstract LEF, the Liberty models at SS, TT and FF, and the SDC of ``func``
+and ``shift``. ``make LEVEL=lp handoff`` builds them into
+``build/lp/handoff/`` and ``make LEVEL=lp handoff-commit`` copies them. The
+SDC is that of release 1.1. The inferred clock gates are inside the block
+and change nothing at its pins; in shift, ``scan_en`` opens them all.
+
+Clocks
+~~~~~~
+
+Clock insertion delay on the level's extracted wires:
+
+=====  ======  ==================  =========  ========
+clock  corner  registers (ps)      mean (ps)  skew (ps)
+=====  ======  ==================  =========  ========
+clk    SS      400.0 to 451.4      417.9      51.5
+clk    TT      290.9 to 335.9      311.2      45.1
+clk    FF      229.4 to 271.0      251.5      41.6
+hclk   SS      138.0 to 145.5      141.7      7.5
+hclk   TT      97.7 to 103.1       100.7      5.4
+hclk   FF      74.9 to 79.3        77.5       4.4
+=====  ======  ==================  =========  ========
+
+At SS the ``clk`` mean insertion is 15 ps longer than release 1.1's
+(403.3 ps) and its spread 12 ps wider, since the gated branches sit one
+gate deeper; the ``hclk`` mean is 17 ps longer (124.4 ps). A chip that takes either implementation must balance its trees
+to the one it holds.
+
+Port budgets
+~~~~~~~~~~~~
+
+The worst margins of the level's Liberty models against the budgets:
+
+====================================  ========  ==========  ==========
+interface                             arc       SS (ps)     FF (ps)
+====================================  ========  ==========  ==========
+``fm_rsp_`` in                        setup     154.4       299.8
+``fm_req_ready`` in                   setup     261.0       370.3
+``fm_req_`` out                       output    197.2       343.0
+``fm_rsp_ready`` out                  output    188.3       340.8
+``pt_in_`` in                         setup     337.6       458.1
+``pt_out_`` out                       output    319.6       447.2
+``re_req_`` in                        setup     162.2       335.1
+``re_px_ready`` in                    setup     189.9       348.1
+``re_`` out                           output    223.8       415.7
+``so_ready`` in                       setup     179.6       326.9
+``so_`` out                           output    242.3       386.6
+scan in, chains 0 to 14               setup     293.9       425.1
+scan out, chains 0 to 14              output    232.2       403.0
+AHB in, ``hresetn``                   setup     1,356.8     1,686.0
+AHB out                               output    1,808.8     1,912.0
+====================================  ========  ==========  ==========
+
+Power
+~~~~~
+
+Power on the workload run at 1.0 GHz, from sign-off's power check at TT
+(run record "Low-power level: first sign-off"), with the macros' estimates
+added to their Liberty power, against release 1.1:
+
+==================================  ============  ==================
+part                                1.1 (mW)      low-power (mW)
+==================================  ============  ==================
+registers                           13.8          10.6
+clock trees and clock gates         7.5           6.3
+other logic                         5.4           5.3
+macros, Liberty                     6.6           6.6
+macro estimates                     26.0          26.0
+total                               59.3          54.8
+==================================  ============  ==================
+
+Leakage is 1.2 mW of it. VDD and VSS each carry 78.4 mA at 0.7 V, through
+the same 150 and 140 feed points as release 1.1, 0.52 mA and 0.56 mA a
+point on average. The static drop with ideal supplies at those points is
+4.7 mV (0.67%) on VDD and 3.9 mV (0.56%) on VSS, both at a clock buffer
+near the centre of the die. The workload's energy is 589 nJ against 637 nJ.
+Over the scanout beats alone the flow's report gives 58.7 mW against
+63.6 mW for release 1.1.

@@ -598,3 +598,103 @@ The other levers of the plan (SLVT swaps on the worst cones, hand placement
 of the port registers and the prediction loop, repair at placement,
 repeaters on the pass-through's A-to-B channel, useful skew) were held back,
 because no path class fails after the clock tree.
+
+Low-power level
+---------------
+
+The low-power level ``vdcm_decoder_lp`` is the release 1.1 block built
+afresh for less power while it decodes, at 1.0 GHz and in the slot of
+release 1.1. The RTL, the bench and the constraints files are those of
+release 1.1, unchanged. The outline, pins, pin order, macros, floorplan,
+power grid, bit-slice rule and the 16 scan chains are as at 1.0. The goal is
+at most 55.5 mW on the workload run (release 1.1: 59.3 mW), macro estimates
+included, which is 3.8 mW (14%) off the standard cells' 26.7 mW.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+On release 1.1's routed layout the flow's power report gives, by class of
+cell (run record "Low-power level: trial"):
+
+==================================  ======  =======
+class                               cells   mW
+==================================  ======  =======
+enable flops, clocked every cycle   3,955   4.45
+other flops                         29,634  9.39
+clock tree leaf buffers             2,255   4.02
+clock tree upper buffers            657     3.00
+clock gates                         464     0.34
+repair buffers                      3,670   2.22
+hold cells                          2,220   0.18
+port buffers                        1,045   0.44
+other logic                         47,495  2.70
+scan-enable tree (static)           2,341   0.00
+==================================  ======  =======
+
+An enable flop costs as much as a flop that loads every cycle, while its
+enable is true in a few percent of cycles. The other flops sit mostly behind
+the RTL's section gates already. Leakage is 0.15 mW, so threshold swaps buy
+little. The pass-through's repair buffers carry random data in every cycle
+of the bench, and its budgets need them.
+
+Gating rule
+~~~~~~~~~~~
+
+Synthesis infers a clock gate for each group of enable flops of 3 to 32
+bits that share an enable, using ``ICGx2_ASAP7_75t_L``, the LVT cell of the
+RTL's ``clock_gate`` wrapper. A group gets a gate only if its enable is true
+in under half the workload's cycles. The duty is measured on a synthesis
+that gates every group: its netlist runs the workload, and each gate's
+enable is read from the run's activity (``make LEVEL=lp gate-duty``). The
+63 groups at 50% or more keep their feedback mux and are listed, with
+their duty, in ``tools/ungated_registers.txt``. They include ``field_q`` and
+the ``level_*`` registers of ``u_luma``, ``u_co`` and ``u_cg`` at 93% (among
+them ``level_width_q``, where the worst 1.0 path starts), ``cycle_q`` at 77%,
+and the job registers of ``u_job_control``, whose enable is true in every
+cycle of the run. 259 gates over 3,155 bits stay, most of them below 10%
+duty.
+
+An inferred gate's enable includes the reset, as the wrapper's does.
+Synthesis ties the inferred gates' test enable low, so the scan swap moves
+every gate's SE to ``scan_en``, and shift opens every gate. The floorplan
+and scan check traces ``scan_en`` to the SE pin of every gate and scan flop.
+The equivalence proof of the gated netlist takes synthesis's hints and
+holds ``scan_en`` at 0.
+
+Clock tree
+~~~~~~~~~~
+
+Each clock gate moves to the centre of its registers before the tree is
+built, so that the gated net, which switches with the clock, is short. The
+builder sizes leaves for a slew of 37.5 ps at the registers, which gave
+about 14 registers a leaf; the level sets 60 ps, which lets a leaf drive
+more registers and removed about 250 buffers in the trial. The skew bound
+stays at 30 ps, because 307 endpoints of 1.0 hold by under 10 ps at FF.
+
+Recovery
+~~~~~~~~
+
+Power recovery after the last timing repair was tried and is not used.
+Setup repair that gives slack beyond 20 ps to power changed cells only in
+a session that held the workload's activity. Inside the flow it changed
+nothing where it was called, but the setting stays in the database, and
+the global-route repair then gave slack away on 801 cells, which cost
+1,127 hold cells and 0.05 mW. Its best case, 0.2 to 0.3 mW at TT, is not
+needed for the goal. Setup therefore keeps the 1.0 flow's margins, and the
+level's setup slack at SS is well above 20 ps.
+
+Expected and measured
+~~~~~~~~~~~~~~~~~~~~~
+
+The plan expected 3.1 to 3.6 mW from the gates, about 0.4 mW from the leaf
+buffers that they stop, and the rest from the tree and recovery. In the
+trial the gates saved 3.07 mW in the flops and about 1.0 mW in the leaf
+buffers, with the tree grown by 62 upper buffers, and the clock tree stage
+stood at 55.97 mW. The routed level gives 54.89 mW on the flow's report
+(22.30 mW in the cells), with the clock tree and gates at 6.19 mW against
+7.36 mW in release 1.1 (run records "Low-power level: trial" and
+"Low-power level: routed").
+
+The level's flow settings stand in ``flow/grade_lp.tcl`` and its synthesis
+settings in ``tools/clock_gating.tcl``. Releases 1.0, 1.1 and 1.2 set
+neither and build as before.

@@ -178,3 +178,33 @@ clocks are ideal, so hold is only meaningful from the tree onwards.
      - 0
      - 163.08 x 261.09
      - 93,709 (1.0), 93,736 (1.1), 93,416 (grade)
+   * - `Low-power level: trial <low_power_trial.rst>`_
+     - d1ed61e with ``eco/rtl.patch``, gated (commit f612985)
+     - clock tree, and one run to final
+     - 28.4 (flow, clock tree)
+     - 0
+     - 5.6 (FF, flow, clock tree)
+     - --
+     - --
+     - 163.08 x 261.09
+     - 90,399 after the tree
+   * - `Low-power level: routed <low_power_routed.rst>`_
+     - d1ed61e with ``eco/rtl.patch``, gated (commit f7e0f38)
+     - final, flow reports, 54.94 mW
+     - 46.0 (flow)
+     - 0
+     - 7.6 (FF, flow)
+     - 1 at global route
+     - 0 router markers
+     - 163.08 x 261.09
+     - 92,039 placed, 18,512 um2
+   * - `Low-power level: first sign-off <low_power_signoff.rst>`_
+     - d1ed61e with ``eco/rtl.patch``, gated (commit c949486)
+     - final, SIGNOFF PASS at ``vdcm_decoder_lp``, 54.85 mW
+     - 47.1 (sign-off)
+     - 0
+     - 4.1 (FF, shift, sign-off)
+     - 1 at global route
+     - 0
+     - 163.08 x 261.09
+     - 90,968 placed, 18,431 um2

@@ -44,3 +44,19 @@ vdcm_decoder_eco1,setup_slack_ns,0.046675
 vdcm_decoder_eco1,synth_cells,81701
 vdcm_decoder_eco1,timed_endpoints,171541
 vdcm_decoder_eco1,wire_length_um,809238
+vdcm_decoder_lp,bench_cycles,4096
+vdcm_decoder_lp,bench_gpixel_per_s,4
+vdcm_decoder_lp,cell_area_um2,18430.8
+vdcm_decoder_lp,cell_power_mw,22.2632
+vdcm_decoder_lp,core_area_um2,40336.2
+vdcm_decoder_lp,die_area_um2,42578.6
+vdcm_decoder_lp,excepted_endpoints,364
+vdcm_decoder_lp,exceptions,9
+vdcm_decoder_lp,hold_slack_ns,0.004137
+vdcm_decoder_lp,max_delays_ns,1
+vdcm_decoder_lp,period_ns,1
+vdcm_decoder_lp,power_mw,54.8456
+vdcm_decoder_lp,setup_slack_ns,0.047064
+vdcm_decoder_lp,synth_cells,78574
+vdcm_decoder_lp,timed_endpoints,172242
+vdcm_decoder_lp,wire_length_um,801932
