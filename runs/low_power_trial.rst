@@ -24,8 +24,7 @@ Lever 1: inferred clock gates
 Synthesis of the release 1.1 sources with gates on every enable group of
 four bits or more (``make LEVEL=lp gate-duty``, before any group was left
 out) gave 246 gates over 3,526 of the 3,955 enable flops. The duty of each
-gate's enable, read from the workload run of that netlist, is listed with
-its registers in ``runs/low_power_gate_duty.txt``. 52 gates (566 bits) had
+gate's enable was read from the workload run of that netlist. 52 gates (566 bits) had
 their enable true in half the cycles or more, among them ``level_width_q``
 of ``u_luma``, ``u_co`` and ``u_cg`` in every slice at 93%, so those groups
 were left ungated. The rest, 194 gates over 2,960 bits, sit mostly near
@@ -124,7 +123,10 @@ With a minimum of two bits, synthesis gated 65 more groups, all of three
 bits and all but a few at low duty, for about 0.21 mW less in the flops
 against 65 gates of about 0.6 uW each. We took three bits as the minimum.
 The all-gated synthesis at three bits has 322 gates: 259 stay (3,155 bits)
-and 63 are left out (599 bits), in ``tools/ungated_registers.txt``.
+and 63 are left out (599 bits), in ``tools/ungated_registers.txt``. Every
+gate of that synthesis is listed with its duty and registers in
+``runs/low_power_gate_duty.txt``, a copy of what ``make LEVEL=lp gate-duty``
+writes to ``build/lp/duty/gate_duty.rpt``.
 
 Decision
 --------
