@@ -44,10 +44,12 @@ wire length                        809.2 mm              801.9 mm
 Sign-off's power is 0.05 mW under the flow's report of the same layout
 (54.89 mW), as on release 1.1, where it was 0.04 mW under.
 
-Not run: the seven fault entries that sign-off plants only at a release
-(bit-slice site, pin on the placed and the routed database, scan chain cut,
-response flop, and the two scan-enable ones). The two scan-enable entries
-were run by hand on copies of the placed and the routed databases, and the
-check failed on each with ``clock gate clockgate$_1 takes SE from
-fault_test_enable_low, not scan_en``. The release run of release 1.3 is
-still to come.
+Not run in sign-off: the seven fault entries that it plants only at a
+release (bit-slice site, pin on the placed and the routed database, scan
+chain cut, response flop, and the two scan-enable ones). Each was run by
+hand, with its damage script, on a copy of what it damages, and each check
+failed as it must: ``registers off their sites``, ``so_valid is on the west
+edge`` (placed and routed), ``scan_out[8] is known after 1725 edges``,
+``ahb_hresp is x at hclk edge 2``, and ``clock gate clockgate$_1 takes SE
+from fault_test_enable_low, not scan_en`` (placed and routed). The release
+run of release 1.3 is still to come.
