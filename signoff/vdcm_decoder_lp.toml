@@ -1,6 +1,6 @@
 include = ["signoff/vdcm_decoder_lp.limits.toml", "signoff/vdcm_decoder.sources.toml"]
 name = "vdcm_decoder_lp"
-patience = 3                       # the timing audit of one mode at SS took 34 minutes here and 51 to over 60 on a busier machine
+patience = 3                       # the timing audits took 22 and 28 minutes here, less than the 1.1 GHz grade's 29 and 35, which passed at patience 3 on a machine about half as fast
 design = "eco/design.json"
 
 [files]
