@@ -44,12 +44,29 @@ wire length                        809.2 mm              801.9 mm
 Sign-off's power is 0.05 mW under the flow's report of the same layout
 (54.89 mW), as on release 1.1, where it was 0.04 mW under.
 
-Not run in sign-off: the seven fault entries that it plants only at a
-release (bit-slice site, pin on the placed and the routed database, scan
-chain cut, response flop, and the two scan-enable ones). Each was run by
-hand, with its damage script, on a copy of what it damages, and each check
-failed as it must: ``registers off their sites``, ``so_valid is on the west
-edge`` (placed and routed), ``scan_out[8] is known after 1725 edges``,
+The seven fault entries that sign-off plants only at a release (bit-slice
+site, pin on the placed and the routed database, scan chain cut, response
+flop, and the two scan-enable ones) were first run by hand, with their
+damage scripts, on copies of what they damage, and each check failed as it
+must: ``registers off their sites``, ``so_valid is on the west edge``
+(placed and routed), ``scan_out[8] is known after 1725 edges``,
 ``ahb_hresp is x at hclk edge 2``, and ``clock gate clockgate$_1 takes SE
-from fault_test_enable_low, not scan_en`` (placed and routed). The release
-run of release 1.3 is still to come.
+from fault_test_enable_low, not scan_en`` (placed and routed).
+
+Release bars
+------------
+
+``make LEVEL=lp THREADS=8 signoff-level SIGNOFF_FLAGS=--release`` then ran
+on the same build at commit 727c190, which changed only records and the
+level's patience comment. It took 55.6 minutes and ended::
+
+    PASS  slack        36 of 36 items passed, 1081 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       11 of 11 items passed, 40 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS vdcm_decoder_lp: 32 passed; not applicable: antenna, levels
+
+Every figure equalled the first run's, and all eleven planted faults,
+both scan-enable ones among them, failed their checks. This is the level
+alone. Release 1.3 is the four-level ``make signoff`` with ``--release``
+from a clean clone, which is still to come.

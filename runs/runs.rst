@@ -200,7 +200,7 @@ clocks are ideal, so hold is only meaningful from the tree onwards.
      - 92,039 placed, 18,512 um2
    * - `Low-power level: first sign-off <low_power_signoff.rst>`_
      - d1ed61e with ``eco/rtl.patch``, gated (commit c949486)
-     - final, SIGNOFF PASS at ``vdcm_decoder_lp``, 54.85 mW
+     - final, SIGNOFF PASS at ``vdcm_decoder_lp``, then with ``--release`` (727c190), 54.85 mW
      - 47.1 (sign-off)
      - 0
      - 4.1 (FF, shift, sign-off)
