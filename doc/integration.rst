@@ -505,7 +505,8 @@ feed points are those of release 1.1, and sign-off's frozen check holds the
 pins, pin order and outline to the 1.0 layout. The constraints, port
 budgets, reset rules and scan ports are release 1.1's. The figures in this
 section come from the level's routed layout (run record "Low-power level:
-routed").
+routed"), which the release run (run record "Release 1.3") rebuilt byte for
+byte and signed off.
 
 Views
 ~~~~~

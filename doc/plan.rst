@@ -693,7 +693,10 @@ buffers, with the tree grown by 62 upper buffers, and the clock tree stage
 stood at 55.97 mW. The routed level gives 54.89 mW on the flow's report
 (22.30 mW in the cells), with the clock tree and gates at 6.19 mW against
 7.36 mW in release 1.1 (run records "Low-power level: trial" and
-"Low-power level: routed").
+"Low-power level: routed"). Sign-off's power check reads the same layout at
+54.85 mW (22.26 mW in the cells), and the release run of commit 81b1137
+rebuilt that layout byte for byte and read it again (run record
+"Release 1.3").
 
 The level's flow settings stand in ``flow/grade_lp.tcl`` and its synthesis
 settings in ``tools/clock_gating.tcl``. Releases 1.0, 1.1 and 1.2 set

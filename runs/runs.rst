@@ -208,3 +208,13 @@ clocks are ideal, so hold is only meaningful from the tree onwards.
      - 0
      - 163.08 x 261.09
      - 90,968 placed, 18,431 um2
+   * - `Release 1.3 <release_1_3.rst>`_
+     - d1ed61e with ``eco/rtl.patch`` (commit 81b1137)
+     - final at four levels, SIGNOFF PASS (``--release``) at each, 54.85 mW at the low-power level
+     - 46.7 (1.0, 1.1), 30.4 (grade), 47.1 (low-power), sign-off
+     - 0
+     - 4.8 (FF, 1.0, 1.1), 6.1 (FF, grade), 4.1 (FF, low-power)
+     - 0
+     - 0
+     - 163.08 x 261.09
+     - 93,709 (1.0), 93,736 (1.1), 93,416 (grade), 90,968 (low-power)
