@@ -6,7 +6,9 @@
 # copy, with its own constraints and the grade's flow settings. LEVEL=lp
 # builds the low-power implementation under build/lp from that copy too, at
 # 1.0 GHz with 1.0's constraints, inferred clock gates and its own flow
-# settings.
+# settings. LEVEL=r14 builds release 1.4 under build/r14 afresh as the
+# low-power level is built, from that copy with the release 1.4 patches of
+# the RTL and bench applied after those of 1.1.
 LEVEL ?= base
 BASE_BUILD := build
 ifeq ($(LEVEL),eco1)
@@ -20,6 +22,10 @@ endif
 ifeq ($(LEVEL),lp)
 BUILD := $(BASE_BUILD)/lp
 TB_DIR := $(BASE_BUILD)/eco1/src/tb
+endif
+ifeq ($(LEVEL),r14)
+BUILD := $(BASE_BUILD)/r14
+TB_DIR := $(BUILD)/src/tb
 endif
 
 include tools/tools.mk
@@ -76,6 +82,18 @@ export FLOW_GRADE := lp
 export SYNTH_CLOCK_GATING := $(abspath tools/clock_gating.tcl)
 SYNTH_INPUTS += tools/clock_gating.tcl tools/ungated_registers.txt
 $(SYNTH_NETLIST): | $(BASE_BUILD)/eco1/src/patched
+endif
+
+ifeq ($(LEVEL),r14)
+RTL_FILES = $(sort $(wildcard $(BUILD)/src/rtl/*.v))
+SIGNOFF_CONFIG := signoff/vdcm_decoder_r14.toml
+SIGNOFF_NAME := vdcm_decoder_r14
+HANDOFF_FOLDER := handoff_1_4
+# The low-power level's settings and gating list
+export FLOW_GRADE := lp
+export SYNTH_CLOCK_GATING := $(abspath tools/clock_gating.tcl)
+SYNTH_INPUTS += tools/clock_gating.tcl tools/ungated_registers.txt
+$(SYNTH_NETLIST): | $(BUILD)/src/patched
 endif
 
 export FLOW_DIR := $(abspath $(FLOW))
@@ -340,7 +358,7 @@ $(FLOW)/reports/hold_cells_final.rpt: $(FLOW)/final.odb $(FLOW)/final.spef scrip
 # POWER_STAGE=9_detail_place (or 10_clock_tree, final) writes both.
 POWER_DIR := $(BUILD)/power
 POWER_STAGE ?= final
-ifeq ($(LEVEL),lp)
+ifneq ($(filter lp r14,$(LEVEL)),)
 LEVEL_FINAL := $(POWER_DIR)/final_workload.rpt
 endif
 
@@ -404,6 +422,9 @@ HANDOFF_SOURCES += eco/rtl.patch
 endif
 ifeq ($(LEVEL),lp)
 HANDOFF_SOURCES += eco/rtl.patch tools/clock_gating.tcl tools/ungated_registers.txt
+endif
+ifeq ($(LEVEL),r14)
+HANDOFF_SOURCES += eco/rtl.patch eco/rtl_1_4.patch tools/clock_gating.tcl tools/ungated_registers.txt
 endif
 HANDOFF_VIEWS := vdcm_decoder.lef vdcm_decoder_ss.lib vdcm_decoder_tt.lib vdcm_decoder_ff.lib \
     vdcm_decoder_func.sdc vdcm_decoder_shift.sdc
@@ -526,33 +547,39 @@ signoff: signoff-level
 else
 LEVEL_CHECKS := check-power-sources check-vt-final check-floorplan check-port-budgets check-chain-balance reset-x scan-shift
 
-ifneq ($(filter 1100 lp,$(LEVEL)),)
+ifneq ($(filter 1100 lp r14,$(LEVEL)),)
 LEVEL_CHECKS += check-floorplan-routed
 signoff: signoff-level
 else
-# Release 1.0, then the ECO of release 1.1 on its database. The 1.1 GHz grade
-# and the low-power level need nothing from either, so their flows run one
-# after the other alongside, on threads of their own. Their sign-offs read
-# the 1.0 layout for their frozen pins and outline, so they run last, one
-# sign-off at a time.
+# Release 1.0, then the ECO of release 1.1 on its database. The 1.1 GHz grade,
+# the low-power level and release 1.4 need nothing from either, so their
+# flows run one after the other alongside, on threads of their own. Their
+# sign-offs read the 1.0 layout for their frozen pins and outline, so they
+# run last, one sign-off at a time.
 SIDE_THREADS ?= 6
 GRADE_FLOW_LOG := $(BASE_BUILD)/1100/flow.log
 LP_FLOW_LOG := $(BASE_BUILD)/lp/flow.log
+R14_FLOW_LOG := $(BASE_BUILD)/r14/flow.log
 signoff:
 	$(MAKE) eco-sources
+	$(MAKE) r14-sources
 	@mkdir -p $(BASE_BUILD)/1100 $(BASE_BUILD)/lp
 	{ /usr/bin/time -f "grade flow: %e s wall, %M kB peak" -o $(BASE_BUILD)/1100/flow.time \
 	    $(MAKE) LEVEL=1100 THREADS=$(SIDE_THREADS) signoff-inputs > $(GRADE_FLOW_LOG) 2>&1 \
 	    || { tail -n 40 $(GRADE_FLOW_LOG); echo "FAIL: the grade's flow stopped"; exit 1; }; \
 	    /usr/bin/time -f "low-power flow: %e s wall, %M kB peak" -o $(BASE_BUILD)/lp/flow.time \
 	    $(MAKE) LEVEL=lp THREADS=$(SIDE_THREADS) signoff-inputs > $(LP_FLOW_LOG) 2>&1 \
-	    || { tail -n 40 $(LP_FLOW_LOG); echo "FAIL: the low-power level's flow stopped"; exit 1; }; } & side=$$!; \
+	    || { tail -n 40 $(LP_FLOW_LOG); echo "FAIL: the low-power level's flow stopped"; exit 1; }; \
+	    /usr/bin/time -f "release 1.4 flow: %e s wall, %M kB peak" -o $(BASE_BUILD)/r14/flow.time \
+	    $(MAKE) LEVEL=r14 THREADS=$(SIDE_THREADS) signoff-inputs > $(R14_FLOW_LOG) 2>&1 \
+	    || { tail -n 40 $(R14_FLOW_LOG); echo "FAIL: release 1.4's flow stopped"; exit 1; }; } & side=$$!; \
 	status=0; { $(MAKE) signoff-level && $(MAKE) LEVEL=eco1 signoff-level; } || status=$$?; \
 	side_status=0; wait $$side || side_status=$$?; \
-	cat $(BASE_BUILD)/1100/flow.time $(BASE_BUILD)/lp/flow.time 2>/dev/null || true; \
+	cat $(BASE_BUILD)/1100/flow.time $(BASE_BUILD)/lp/flow.time $(BASE_BUILD)/r14/flow.time 2>/dev/null || true; \
 	test $$status -eq 0 && test $$side_status -eq 0
 	status=0; $(MAKE) LEVEL=1100 signoff-level || status=$$?; \
 	$(MAKE) LEVEL=lp signoff-level || status=$$?; \
+	$(MAKE) LEVEL=r14 signoff-level || status=$$?; \
 	test $$status -eq 0
 endif
 endif
@@ -628,6 +655,22 @@ $(ECO_SRC)/patched: $(BASE_BUILD)/eco1/src.sums
 eco-sources: $(ECO_SRC)/patched
 endif
 
+# RELEASE 1.4 SOURCES
+# The 1.1 copy with the release 1.4 patches on top, which LEVEL=r14 builds from
+R14_SRC := $(BASE_BUILD)/r14/src
+R14_PATCHES := eco/rtl.patch eco/tb.patch eco/rtl_1_4.patch eco/tb_1_4.patch
+
+$(BASE_BUILD)/r14/src.sums: $(R14_PATCHES) $(sort $(wildcard rtl/*.v)) tb/vdcm_decoder_tb.sv tb/reset_x_tb.sv tb/scan_shift_tb.sv
+$(R14_SRC)/patched: $(BASE_BUILD)/r14/src.sums
+	rm -rf $(R14_SRC)
+	mkdir -p $(R14_SRC)
+	cp -r rtl tb $(R14_SRC)/
+	cd $(R14_SRC) && $(foreach patch,$(R14_PATCHES),patch -p1 -s --no-backup-if-mismatch < $(abspath $(patch)) &&) true
+	touch $@
+
+.PHONY: r14-sources
+r14-sources: $(R14_SRC)/patched
+
 # CI
 # The bench with its coverage and mutants, the flow through global placement
 # and scan stitching, equivalence of that netlist, the early sign-off on its
@@ -657,6 +700,7 @@ ci:
 	    > $(BUILD)/signoff-ci-eco1-bench.log 2>&1 & eco_bench=$$!; \
 	$(MAKE) ci-grade > $(CI_GRADE_LOG) 2>&1 & grade=$$!; \
 	$(MAKE) ci-lp > $(CI_LP_LOG) 2>&1 & low_power=$$!; \
+	$(MAKE) ci-r14 > $(CI_R14_LOG) 2>&1 & release_1_4=$$!; \
 	flow_status=0; \
 	$(MAKE) place-global && $(MAKE) equivalence NETLIST=$(FLOW)/8_resize.v \
 	    && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW)/8_resize.def --out $(CI_EARLY_OUT) \
@@ -669,16 +713,19 @@ ci:
 	eco_bench_status=0; wait $$eco_bench || eco_bench_status=$$?; \
 	grade_status=0; wait $$grade || grade_status=$$?; \
 	lp_status=0; wait $$low_power || lp_status=$$?; \
+	r14_status=0; wait $$release_1_4 || r14_status=$$?; \
 	tail -n 25 $(BUILD)/signoff-ci-bench.log; \
 	tail -n 8 $(BUILD)/signoff-ci-eco1-bench.log; \
 	tail -n 30 $(CI_GRADE_LOG); \
 	tail -n 30 $(CI_LP_LOG); \
+	tail -n 30 $(CI_R14_LOG); \
 	echo "bench and mutants: exit $$bench_status; flow, equivalence, early sign-off, floorplan check: exit $$flow_status"; \
 	echo "release 1.1 bench: exit $$eco_bench_status; its synthesis, reset from X and early sign-off: exit $$eco_status"; \
 	echo "1.1 GHz grade bench, flow, equivalence, early sign-off, floorplan and scan check: exit $$grade_status"; \
 	echo "low-power level design, flow, equivalence, early sign-off, floorplan and scan check: exit $$lp_status"; \
+	echo "release 1.4 bench, Gray check, flow, equivalence, early sign-off, floorplan, scan and reset checks: exit $$r14_status"; \
 	test $$bench_status -eq 0 && test $$flow_status -eq 0 && test $$eco_bench_status -eq 0 && test $$eco_status -eq 0 \
-	    && test $$grade_status -eq 0 && test $$lp_status -eq 0
+	    && test $$grade_status -eq 0 && test $$lp_status -eq 0 && test $$r14_status -eq 0
 
 # The low-power level's part of CI: its gated synthesis and flow through
 # global placement, equivalence of that netlist, the early sign-off and the
@@ -699,6 +746,32 @@ ci-lp:
 	signoff run $(LP_SIGNOFF_CONFIG) -j $(THREADS) --early $(BASE_BUILD)/lp/flow/8_resize.def --out $(CI_LP_EARLY_OUT)
 	$(MAKE) LEVEL=lp check-floorplan
 	$(MAKE) LEVEL=lp scan-shift
+
+# Release 1.4's part of CI: its bench with the runs for the five mended
+# faults, the frame count's Gray check on the mended and the released
+# crossing, its gated synthesis and flow through global placement,
+# equivalence of that netlist, the early sign-off, the floorplan and scan
+# check and the reset-from-X and scan-shift simulations.
+R14_SIGNOFF_CONFIG := signoff/vdcm_decoder_r14.toml
+CI_R14_BENCH_OUT := $(BUILD)/signoff-ci-r14-bench
+CI_R14_EARLY_OUT := $(BUILD)/signoff-ci-r14-early
+CI_R14_LOG := $(BUILD)/ci-r14.log
+
+.PHONY: ci-r14
+ci-r14:
+	$(MAKE) r14-sources
+	signoff run $(R14_SIGNOFF_CONFIG) -j 2 --only lock,design,bench --out $(CI_R14_BENCH_OUT) \
+	    > $(BUILD)/signoff-ci-r14-bench.log 2>&1 & bench=$$!; \
+	status=0; \
+	$(MAKE) LEVEL=r14 gray-check && $(MAKE) LEVEL=r14 place-global \
+	    && $(MAKE) LEVEL=r14 equivalence NETLIST=$(BASE_BUILD)/r14/flow/8_resize.v \
+	    && signoff run $(R14_SIGNOFF_CONFIG) -j $(THREADS) --early $(BASE_BUILD)/r14/flow/8_resize.def \
+	    --out $(CI_R14_EARLY_OUT) \
+	    && $(MAKE) LEVEL=r14 check-floorplan && $(MAKE) LEVEL=r14 scan-shift && $(MAKE) LEVEL=r14 reset-x || status=$$?; \
+	bench_status=0; wait $$bench || bench_status=$$?; \
+	tail -n 8 $(BUILD)/signoff-ci-r14-bench.log; \
+	echo "release 1.4 bench: exit $$bench_status; its Gray check, flow, equivalence, early sign-off and checks: exit $$status"; \
+	test $$bench_status -eq 0 && test $$status -eq 0
 
 # The grade's part of CI, on its own build folder
 ci-grade:

@@ -478,3 +478,71 @@ release 1.1, with a power goal of 55.5 mW on the workload run.
        scanout beats beside the whole run's, both from the flow's own power
        report.
      - run records "Low-power level: trial" and "Low-power level: routed"
+
+Release 1.4 review
+------------------
+
+A review of the release 1.4 mends, made from the interface specification
+and the mended RTL by a reviewer who had no part in them, worked resets,
+reads and re-encoder jobs cycle by cycle, with small benches of the fabric
+registers and crossings that delay the request's crossing by 0.9 ns, inside
+its one-period bound. It found the cases below, and the mends were changed
+as stated. Fault 1 below is not a fault of the mend but of the hold-off
+bound, which the specification now states as measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A re-encoder job's slice now waits until the slice row before it has
+       left on ``so_``. In the bench's rewrite run (1440 x 8, slice height
+       2, 6 bpp) the hold-off grew from 952 to 1,045 cycles against the
+       specification's W * H + 2 * R + 2 * P = 998.
+     - serious
+     - The bound left out the start latency L of the first slice row after
+       a job, which the same section gives. It is now W * H + R + P + L
+       (interface specification, section Re-encoder jobs), and the bench
+       checks every hold-off against it.
+     - the bench's ``reencoder`` and ``rewrite`` runs
+   * - F2
+     - ERRORS bit 0 set, a configuration write in flight, then ``hresetn``
+       and ``rst_n`` close together. The acknowledge of the old request
+       reached ``hclk`` after ``hresetn`` had cleared its synchronizer and
+       ended the next request, which carried the clears of ``hresetn``,
+       before ``clk`` had seen it. ERRORS then read 1 for good, at 16 of 77
+       reset offsets. Release 1.1 hid this because ``rst_n`` cleared the
+       sticky bits.
+     - minor
+     - The fabric side sends no request in the three ``hclk`` cycles after
+       ``hresetn``, so a late acknowledge has drained before the next
+       request rises.
+     - the review's bench of the crossing with the delayed request, 0 of
+       119 cases failing after the fix. The project's benches run with zero
+       delay and do not reach this window.
+   * - F3
+     - A clear of ERRORS bit 0 taken by ``clk``, a new error in the next
+       cycle, then ``rst_n`` before the acknowledge reached ``hclk``. After
+       the reset the same request was seen again and its clear applied a
+       second time, so the new error was lost.
+     - minor
+     - Each request carries a tag that differs from the one before, and the
+       decode side, which keeps the tag of the last request that it
+       cleared from through ``rst_n``, applies a request's clears once. The
+       clears of ``hresetn`` are applied every time, because that tag is
+       unknown after power-up.
+     - the review's bench of the crossing with the delayed request, as F2
+   * - F4
+     - The status synchronizers have no reset now, so after power-up a read
+       of STATUS in the first two ``hclk`` cycles after ``hresetn`` rises
+       returns unknown bits in a four-state simulation (FRAME_COUNT did so
+       in release 1.1 too).
+     - minor
+     - The specification states that after power-up STATUS and FRAME_COUNT
+       are valid from the third ``hclk`` cycle after ``hresetn`` rises.
+     - the reset-from-X bench, which reads them after six cycles

@@ -133,7 +133,10 @@ BP-skip block that needs stuffing is coded as BP with zero levels, so no
 reconstructed sample changes. A slice then ends with at most about 1,300
 bits of padding, so the fetch stays ahead at slice boundaries. A stream
 that spends less still decodes correctly, but scanout may pause at slice
-boundaries while its padding is fetched.
+boundaries while its padding is fetched. Above the rate, scanout has no gap
+while ``F_n <= 5900`` after every block, with the frame-memory round trip
+within its bound (interface specification, section Frame-memory reads), and
+may pause where a stream rises above it.
 
 Reconstruction
 --------------
@@ -701,3 +704,51 @@ rebuilt that layout byte for byte and read it again (run record
 The level's flow settings stand in ``flow/grade_lp.tcl`` and its synthesis
 settings in ``tools/clock_gating.tcl``. Releases 1.0, 1.1 and 1.2 set
 neither and build as before.
+
+Release 1.4
+-----------
+
+Release 1.4 mends five faults of the register and scanout behaviour that
+releases 1.0 to 1.3 share. It is the low-power level rebuilt from its own
+sources with the mends, ``vdcm_decoder_r14``, at 1.0 GHz in the slot of
+releases 1.1 and 1.3, with the low-power level's flow settings, gating list
+and limits. The 1.0 RTL, bench and constraints and the release 1.1 patches
+stay as they are, and the mends are two further patches, ``eco/rtl_1_4.patch``
+and ``eco/tb_1_4.patch``, applied after those of 1.1.
+
+=======================================  =============================================
+fault in releases 1.0 to 1.3             mend
+=======================================  =============================================
+a read of ERRORS in a clearing write's   ``ahb_registers`` masks the ERRORS read with
+data phase, or the cycle after, shows    the write in its data phase and with
+the cleared bits                         ``errors_clear``, as the other registers
+                                         forward their written values
+``rst_n`` alone clears ERRORS            ``errors_q`` has no reset. The clears that
+                                         ``hresetn`` queues set it to 0 after power-up,
+                                         and a request's clears apply once, also when
+                                         its configuration is dropped after a reset
+``hresetn`` alone shows STATUS and       the status synchronizers carry decode-domain
+FRAME_COUNT as 0 for three reads         state and have no reset
+the Gray count returns to 0 in one edge  after ``rst_n`` it returns to 0 one bit a cycle,
+at ``rst_n``                             and the link takes no configuration until then,
+                                         so ``STATUS[1]`` covers the clear and
+                                         FRAME_COUNT reads 0 under it
+a re-encoder job's slice reaches its     ``job_control`` gives a re-encoder entry to its
+decoder inside the slice row before it   decoder only once ``pixel_output`` is idle, as
+and stalls that row's last block         it already did for a row that waited for a
+                                         rewrite
+=======================================  =============================================
+
+The mends change the configuration crossing, the AHB read path and the
+dispatcher in three units, with new registers in the crossing, and the
+gated synthesis gives 124 cells more than the low-power level's (78,698
+against 78,574). An ECO on the routed low-power layout would have
+to copy those cones by hand, so release 1.4 is placed and routed afresh,
+which takes about 15 minutes here. The outline, pins, pin order, macros,
+floorplan, power grid, bit-slice rule and the 16 scan chains are those of
+1.0, and sign-off holds the pins, pin order and outline to the routed 1.0
+layout. A review of the mends found four more cases, which the mends now
+cover (design review, section Release 1.4 review). The fabric side sends
+no configuration request in the three ``hclk`` cycles after ``hresetn``,
+because an acknowledge of a request that the reset cut short can still be
+in its synchronizer.
