@@ -106,3 +106,23 @@ activity-run: $(ACTIVITY_WINDOW) $(TB_DIR)/vdcm_decoder_tb.sv scripts/scanout_wi
 	@grep -q '^BENCH PASS' $(ACTIVITY_DIR)/workload.log || { tail -n 30 $(ACTIVITY_DIR)/workload.log; exit 1; }
 	@grep "^SCANOUT beats $$(cut -d ' ' -f 1-3 $(ACTIVITY_WINDOW) | sed 's/ \([0-9.]*\) \([0-9.]*\)$$/ first \1 last \2/') ns" \
 	    $(ACTIVITY_DIR)/workload.log || { echo "FAIL: the netlist's scanout beats are not those of the RTL"; exit 1; }
+
+# FRAME COUNT GRAY CHECK
+# The crossing's own bench asserts that the Gray count which the hclk
+# synchronizers sample changes in at most one bit at a clk edge, resets
+# included. It must pass on the level's RTL and fail on release 1.1's
+# crossing, which returned the count to 0 in one edge.
+GRAY_DIR = $(CHECKS_DIR)/gray
+GRAY_UNITS = config_sync.v synchronizer.v
+RELEASED_RTL = $(BASE_BUILD)/eco1/src/rtl
+
+.PHONY: gray-check
+gray-check: $(TB_DIR)/config_sync_tb.sv | $(BASE_BUILD)/eco1/src/patched
+	@mkdir -p $(GRAY_DIR)
+	$(CHECK_SIM) --top config_sync_tb $(TB_DIR)/config_sync_tb.sv $(filter $(addprefix %/,$(GRAY_UNITS)),$(RTL_FILES)) \
+	    > $(GRAY_DIR)/level.log 2>&1 || { tail -n 30 $(GRAY_DIR)/level.log; exit 1; }
+	$(call check_verdict,$(GRAY_DIR)/level.log)
+	! $(CHECK_SIM) --top config_sync_tb $(TB_DIR)/config_sync_tb.sv $(addprefix $(RELEASED_RTL)/,$(GRAY_UNITS)) \
+	    > $(GRAY_DIR)/released.log 2>&1 || { tail -n 30 $(GRAY_DIR)/released.log; echo "FAIL: the bench passed release 1.1's crossing"; exit 1; }
+	@grep -m 3 '^FAIL' $(GRAY_DIR)/released.log || { tail -n 30 $(GRAY_DIR)/released.log; echo "FAIL: no FAIL line on release 1.1's crossing"; exit 1; }
+	@echo "PASS gray-check: the level's crossing passes and release 1.1's fails"
