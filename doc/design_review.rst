@@ -404,7 +404,10 @@ slot of releases 1.0 and 1.1.
        cycles at 1.0 GHz is 88 cycles at 909 ps, about 3% short of
        4.4 Gpixel/s. The bench's memory model answers in cycles.
      - minor
-     - The integration notes give the round-trip bound in ns for each grade.
+     - The integration notes give the round-trip bound in ns for each
+       grade. The bound itself is now 69 cycles at 12 bpp in slices of
+       360 x 20, not 80 (interface specification, section Frame-memory
+       reads), so 69.0 ns at 1.0 GHz and 62.7 ns for the grade.
      - integration notes, section 1.1 GHz grade
 
 Low-power level review

@@ -158,7 +158,8 @@ The pass-through takes exactly two ``clk`` cycles from ``pt_in_`` to
 Ordering rules
 --------------
 
-Two ordering rules join the pass-through to the read port:
+Three ordering rules join the pass-through and the re-encoder to the read
+port and the registers:
 
 * The frame-memory controller must finish a write that it sees on
   ``pt_out_`` before any read request that it accepts in a later cycle.
@@ -166,6 +167,9 @@ Two ordering rules join the pass-through to the read port:
   ascending, with the slice's last 256-bit word last. Until that word has
   passed, the block holds scanout reads of the slice, the next frame start
   and the next re-encoder request.
+* The re-encoder must make no request from a write of the geometry,
+  ``BITS_PER_PIXEL`` or ``FRAME_BASE`` until the second ``so_frame_start``
+  after it, or, with scanout stopped, until 24 ``hclk`` cycles after it.
 
 Reset and programming
 ---------------------
@@ -182,7 +186,8 @@ Reset and programming
 4. Set ``CONTROL.enable``. The first frame starts after the start latency
    ``L`` below, and frames then follow one another.
 5. ``FRAME_COUNT`` counts completed frames, and ``ERRORS`` keeps decode
-   errors until they are written back as ones.
+   errors until they are written back as ones (releases 1.0 to 1.3 also
+   clear them at a decode reset).
 
 A write to the geometry during a frame takes effect at the next frame. To
 stop, clear ``CONTROL.enable``: the frame in flight finishes.
@@ -192,16 +197,16 @@ Re-encoder bounds at 1440 x 3200 and 144 Hz
 
 The bounds of the interface specification (section Re-encoder jobs), for
 slices of ``W`` = 360 by ``H`` = 20 (the reset value of
-``SLICE_HEIGHT``), a frame-memory round trip ``R`` of 80 cycles (the most
-that sustained scanout at 12 bpp allows) and the decoder latency ``P`` of
-96 cycles, at 1.0 GHz:
+``SLICE_HEIGHT``), a frame-memory round trip ``R`` of 69 cycles (the most
+that sustained scanout at 12 bpp allows in these slices, section
+Frame-memory reads) and the decoder latency ``P`` of 96 cycles, at 1.0 GHz:
 
 ====================================  ===============================  ================
 bound                                 formula                          value
 ====================================  ===============================  ================
-start latency of a frame or row       ``L = 8 * (R + 24) + P``         928 cycles
-wait for a request's first beat       ``2 * W * H + 512 + R + P``      15,088 cycles
-hold-off of scanout by a job          ``W * H + 2 * R + 2 * P``        7,552 cycles
+start latency of a frame or row       ``L = 8 * (R + 24) + P``         840 cycles
+wait for a request's first beat       ``2 * W * H + 512 + R + P``      15,077 cycles
+hold-off of scanout by a job          ``W * H + R + P + L``            8,205 cycles
 ====================================  ===============================  ================
 
 The wait grows by the cycles ``so_ready`` is low and the hold-off by the
@@ -451,22 +456,23 @@ Frame-memory round trip
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The frame-memory controller answers in ns, and the decoder's bound is in
-``clk`` cycles: sustained scanout at 12 bpp allows a round trip ``R`` of at
-most 80 cycles from a request to its first beat. The controller must
-therefore answer within:
+``clk`` cycles: sustained scanout at 12 bpp in slices of 360 x 20 allows a
+round trip ``R`` of at most 69 cycles from a request's acceptance to its
+first beat (interface specification, section Frame-memory reads). The
+controller must therefore answer within:
 
 =========  ============  ====================  ===================
 grade      ``clk``       round trip (cycles)   round trip (ns)
 =========  ============  ====================  ===================
-1.0, 1.1   1.0 GHz       80                    80.0
-1.1 GHz    1.1 GHz       80                    72.7
+1.0, 1.1   1.0 GHz       69                    69.0
+1.1 GHz    1.1 GHz       69                    62.7
 =========  ============  ====================  ===================
 
-A controller that answers in 80 ns keeps 4.0 Gpixel/s at 1.0 GHz but
-gives the grade only 88 cycles, about 3% short of 4.4 Gpixel/s. The bench's
-memory model answers in cycles, so it does not show this. The re-encoder
-bounds above hold in cycles for both grades and are 9% shorter in ns for
-the grade.
+A controller that answers in 69 ns keeps 4.0 Gpixel/s at 1.0 GHz but
+gives the grade only 76 cycles, about 10% short of 4.4 Gpixel/s at 12 bpp.
+The bench's memory model answers in cycles, so it does not show this. The
+re-encoder bounds above hold in cycles for both grades and are 9% shorter
+in ns for the grade.
 
 Power
 ~~~~~

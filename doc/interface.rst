@@ -1,10 +1,12 @@
 VDC-M scanout decoder: interface
 ================================
 
-This is what is seen at the ports and registers of ``vdcm_decoder`` in
-release 1.1. The coded format and the slice layout in frame memory are in
-the specification (section Frame and slices). Every port is synchronous to
-``clk`` except the AHB-Lite slave, which is synchronous to ``hclk``.
+This is what is seen at the ports and registers of ``vdcm_decoder`` from
+release 1.1 on (releases 1.2 and 1.3 behave as 1.1). A statement that holds
+from release 1.4 only says so. The coded format and the slice layout in
+frame memory are in the specification (section Frame and slices). Every port
+is synchronous to ``clk`` except the AHB-Lite slave, which is synchronous to
+``hclk``.
 
 Ports
 -----
@@ -83,9 +85,9 @@ high on the first beat of a frame and ``so_row_end`` on the last beat of
 each block row (decoder 3's last beat of the last block column). A frame
 therefore has ``PANEL_WIDTH * PANEL_HEIGHT / 4`` beats.
 
-With ``so_ready`` high, ``so_valid`` is high in every cycle of a frame
-after its first beat, across block-row and slice-row boundaries. The only
-exception is a re-encoder job that is run inside the frame (see below).
+Inside a frame, after its first beat, ``so_valid`` is low only in a
+re-encoder job's hold-off (see below), whatever ``so_ready`` does, while the
+round trip and the stream keep within the bounds of Frame-memory reads.
 Frames follow one another while ``CONTROL.enable`` is 1. Between frames
 ``so_valid`` may be low.
 
@@ -101,16 +103,33 @@ beats. The block requests a slice's ``2 * S`` words in address order, at
 most four beats a request, and only against free space reserved in the
 buffer, so every response beat is accepted at once. ``fm_rsp_ready`` is
 therefore high whenever the decode domain is out of reset. Responses return
-in request order, each request's beats one after another, with
-``fm_rsp_last`` on the last. The block counts the beats of each request
-itself, so it does not read ``fm_rsp_last``. Requests are of 4 beats, the
-last of a slice shorter, and at most one is issued every third cycle. At
-most 8 beats a decoder are outstanding: a decoder never has more than 8
-beats requested and not yet returned on ``fm_rsp_``, because the block
-counts a beat until it has left the decoder's staging FIFO. Sustained
-scanout at 12 bpp therefore needs a round trip ``R`` of no more than about
-80 cycles. A word address
-wraps modulo 2^25.
+in request order, each request's beats one after another, with idle cycles
+allowed between them and ``fm_rsp_last`` on the last. The block counts the
+beats of each request itself, so it does not read ``fm_rsp_last``. Requests
+are of 4 beats, the last of a slice shorter, and at most one is issued every
+third cycle. At most 8 beats a decoder are outstanding: a decoder never has
+more than 8 beats requested and not yet returned on ``fm_rsp_``, because the
+block counts a beat until it has left the decoder's staging FIFO. A word
+address wraps modulo 2^25.
+
+A decoder uses a slice's coded data in the ``16 * N`` cycles in which it
+sends the slice's ``N`` blocks. Its requests for the slice count as
+``Q`` beats, ``2 * S`` rounded up to a multiple of 4, since a short last
+request leaves the rest of its four beats of the window idle. The 8
+beats then last the decoder ``128 * N / Q`` cycles, about 85 at 12 bpp,
+and the request's issue, the staging FIFO and the change of slice row
+take up to 16 of them. Scanout is therefore sustained while the round
+trip ``R``, from a request's acceptance to its first beat, is at most
+``128 * N / Q - 16`` cycles (69 at 12 bpp in slices of 360 x 20), with
+``fm_req_ready`` high and each request's beats in consecutive cycles.
+
+At that round trip the fetch brings a decoder its coded data no faster
+than the budget of ``B`` bits a block, so a stream can run ahead of the
+budget only on what the input buffer holds, which is the 56 beats beside
+the 8 outstanding (7,168 bits) less the 1,258 bits that the four funnels
+hold at most. Scanout has no gap while the stream keeps its fullness ``F_n``
+(specification, section Rate buffer and QP) at or below 5,900 after every
+block, and may pause where ``F_n`` rises above that.
 
 Re-encoder jobs
 ---------------
@@ -126,10 +145,16 @@ request is started:
 * while scanout runs, at the next slice-row boundary, that is before the
   decoders start the next slice row, or the first slice row of the next frame.
 
+From release 1.4 the job's slice goes to its decoder only once the slice row
+ahead of it has left on ``so_``, so scanout never pauses inside a slice row.
+Releases 1.0 to 1.3 can give it to the decoder earlier and then pause
+scanout in that row's last block slot, and the hold-off below is counted for
+release 1.4.
+
 The re-encoder job then holds off scanout. Let ``R`` be the frame-memory
-round trip in cycles (from a request's acceptance to its first beat) and
-``P = 96`` cycles the decoder's latency from its first coded beat to its
-first pixel beat. The bounds are:
+round trip in cycles (see Frame-memory reads) and ``P = 96`` cycles the
+decoder's latency from its first coded beat to its first pixel beat. The
+bounds are:
 
 * Wait: the first ``re_px_`` beat is offered within
   ``2 * W * H + 512 + R + P`` cycles of the request's acceptance, plus the
@@ -138,11 +163,11 @@ first pixel beat. The bounds are:
   row ends, so a request can find one more row, or up to 512 cycles of
   short rows, already committed ahead of it.
 * Hold-off: in a frame, the gap on ``so_`` from the last beat of a slice
-  row to the first beat of the next is at most ``W * H + 2 * R + 2 * P``
-  cycles, plus the cycles ``re_px_ready`` is low in that time. Before the
-  first row of the frame that holds a job's slice, the gap also ends no
-  later than ``L`` cycles after the slice's last word is on ``pt_in_``
-  (see below), if that is later.
+  row to the first beat of the next is at most ``W * H + R + P + L``
+  cycles, with ``L`` below, plus the cycles ``re_px_ready`` is low in that
+  time. Before the first row of the frame that holds a job's slice, the
+  gap also ends no later than ``L`` cycles after the slice's last word is
+  on ``pt_in_`` (see below), if that is later.
 
 A frame, the first slice row after a job, and a row that waited for a
 rewrite start from empty input buffers. Their first beat goes out once
@@ -155,12 +180,15 @@ row. Frames that follow one another are separated by at most ``L + 16``
 cycles.
 
 A job is followed by the rewrite of its slice. The re-encoder writes the
-re-encoded slice through the pass-through, word by word in ascending
-address order, and writes the slice's last 256-bit word last, padding
-included. That word is at ``FRAME_BASE + (4 * row + column + 1) * S - 1``
-(modulo 2^24), with the configuration that the job used. The rewrite is
-pending from the job's start until that word leaves on ``pt_out_``. While
-it is pending:
+re-encoded slice through the pass-through, word by word in ascending address
+order, and writes the slice's last 256-bit word last, padding included. That
+word is at ``FRAME_BASE + (4 * row + column + 1) * S - 1`` (modulo 2^24),
+with the configuration that the job used. No request may be made from a
+write of the geometry, ``BITS_PER_PIXEL`` or ``FRAME_BASE`` until the second
+``so_frame_start`` after it, or, with scanout stopped, until 24 ``hclk``
+cycles after it. The rewrite is pending from the job's start until that word
+leaves on ``pt_out_``, and ``re_req_ready`` is high again from the second
+cycle after that word is on ``pt_out_``. While it is pending:
 
 * ``re_req_ready`` stays low, so at most one rewrite is pending;
 * the block requests no word of that slice for scanout, so a scanout
@@ -212,7 +240,7 @@ offset   name             access  reset        bits
 0x08     ERRORS           RW1C    0            [0] invalid mode, [1] substream
                                                overflow, [2] substream
                                                underflow; sticky
-0x0C     FRAME_COUNT      RO      0            [15:0] frames completed since
+0x0C     FRAME_COUNT      RO      0 on rst_n   [15:0] frames completed since
                                                the decode domain's reset
 0x10     PANEL_WIDTH      RW      1440         [11:0] pixels
 0x14     PANEL_HEIGHT     RW      3200         [11:0] lines
@@ -224,26 +252,29 @@ offset   name             access  reset        bits
 The geometry, ``BITS_PER_PIXEL`` and ``FRAME_BASE`` are taken at the start
 of each frame and of each re-encoder job, so a write during a frame takes
 effect at the next one. ``CONTROL.enable`` is sampled at each frame
-boundary, which is the last beat of a frame on ``so_``: setting it starts a
-frame, and clearing it lets the current frame finish and then stops. The
-next frame and its configuration are committed only after that beat, so
-frames are separated by the start latency ``L`` (see Re-encoder jobs). A re-encoder job started while a frame is in flight, from the
-frame's start to its last beat on ``so_``, uses that frame's
-configuration. One started while no frame is in flight uses the latest
-configuration that the decode domain holds. So a job accepted from the
-cycle of a frame's last beat until the next ``so_frame_start`` uses the
-configuration of the frame before or of the frame after, the same one for
-all its beats and for its rewrite. A write reaches the decode domain within 24 ``hclk``
-cycles. ``STATUS``, ``ERRORS`` and ``FRAME_COUNT`` are seen through
-synchronizers, up to 4 ``hclk`` cycles after the decode domain changes
-them. ``ERRORS`` bits with a clear in flight read 0, so a clear shows at
-once. An error found in the same cycle as its clear stays set.
-``STATUS.busy`` is also high while any decoder still holds work. A read
-sees a pending rewrite as busy from 5 ``hclk`` cycles after the job's first
-beat on ``re_px_`` (the synchronizer and the read's own cycle) until its
-slice's last word has left on ``pt_out_``.
-``FRAME_COUNT`` crosses in Gray code, so a read while it changes gives the
-old or the new count.
+boundary, which is the cycle in which the frame's last beat is transferred
+on ``so_``: setting it starts a frame, and clearing it lets the current
+frame finish and then stops. The next frame and its configuration are
+committed only after that beat, so frames are separated by the start
+latency ``L`` (see Re-encoder jobs). A re-encoder job started while a
+frame is in flight, from the frame's start to its last beat on ``so_``,
+uses that frame's configuration. One started while no frame is in flight
+uses the latest configuration that the decode domain holds. So a job
+accepted from the cycle of a frame's last beat until the next
+``so_frame_start`` uses the configuration of the frame before or of the
+frame after, the same one for all its beats and for its rewrite. A write
+reaches the decode domain within 24 ``hclk`` cycles. ``STATUS``,
+``ERRORS`` and ``FRAME_COUNT`` are seen through synchronizers, up to 4
+``hclk`` cycles after the decode domain changes them. ``ERRORS`` bits with
+a clear in flight read 0, so a clear shows at once. From release 1.4 this
+holds for a read in the write's data phase and in the cycle after it too,
+where releases 1.0 to 1.3 return the bits before the clear. An error found
+in the same cycle as its clear stays set. ``STATUS.busy`` is also high
+while any decoder still holds work. A read sees a pending rewrite as busy
+from 5 ``hclk`` cycles after the job's first beat on ``re_px_`` (the
+synchronizer and the read's own cycle) until its slice's last word has
+left on ``pt_out_``. ``FRAME_COUNT`` crosses in Gray code, so a read while
+it changes gives the old or the new count.
 
 Bus responses
 -------------
@@ -311,24 +342,34 @@ in reset, ``fm_req_valid``, ``fm_rsp_ready``, ``re_req_ready``,
 frame in progress ends, and a re-encoder job is lost. The frame-memory
 controller's read channel and the re-encoder's ports are reset with
 ``rst_n`` (an integration rule), so no read response or re-encoder beat is
-left half done. The registers keep their values. ``FRAME_COUNT`` returns
+left half done. The registers keep their values, and from release 1.4 so
+does ``ERRORS``, which releases 1.0 to 1.3 clear. ``FRAME_COUNT`` returns
 to 0. After the reset the domain takes the whole register set again,
 within 24 ``hclk`` cycles of leaving reset, with no register write needed.
 A set that was on its way when the reset came is dropped, because
 registers written during the reset may be missing from it. ``STATUS[1]``
 reads 1 from the reset until the new set has arrived, and in that time
-``re_req_ready`` stays low and no frame starts. Then, if ``CONTROL.enable`` is 1, a new frame starts
-at its first slice row, and a request that was offered in the first cycle
-after the reset is accepted and decoded with the registers' values.
+``re_req_ready`` stays low and no frame starts. From release 1.4
+``FRAME_COUNT`` reads 0 while ``STATUS[1]`` is 1, and the set is taken
+only after the count's Gray code has returned to 0, one bit a ``clk``
+cycle in the 20 cycles after the domain leaves reset, so a read gives the
+old count or 0. Releases 1.0 to 1.3 can return another value to a read at
+the reset. Then, if ``CONTROL.enable`` is 1, a new frame starts at its
+first slice row, and a request that was offered in the first cycle after
+the reset is accepted and decoded with the registers' values.
 
 The fabric domain (``hresetn``) is reset in the first ``hclk`` cycle in
-which ``hresetn`` is sampled low, one cycle is enough, and an access in the
-first cycle after it rises is served. The registers return to their reset
-values and ``ERRORS`` is cleared. The bus response under reset is given in
-Bus responses. The decode domain receives ``CONTROL.enable`` = 0 and stops
-at the next frame boundary.
-The frame in flight, and any re-encoder job started in it, finish with the
-geometry, bits per pixel and base that the frame started with.
+which ``hresetn`` is sampled low, one cycle is enough, and an access in
+the first cycle after it rises is served. The registers return to their
+reset values and ``ERRORS`` is cleared. ``STATUS`` and ``FRAME_COUNT``
+keep showing the decode domain's state from release 1.4, and after
+power-up they are valid from the third ``hclk`` cycle after ``hresetn``
+rises. Releases 1.0 to 1.3 read them as 0 in the first two ``hclk`` cycles
+after ``hresetn`` rises. The bus response under reset is given in Bus
+responses. The decode domain receives ``CONTROL.enable`` = 0 and stops at
+the next frame boundary. The frame in flight, and any re-encoder job
+started in it, finish with the geometry, bits per pixel and base that the
+frame started with.
 
 With both resets at once, the block is idle with the reset values once both
 have risen.
