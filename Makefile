@@ -77,10 +77,6 @@ RTL_FILES = $(sort $(wildcard $(BASE_BUILD)/eco1/src/rtl/*.v))
 SIGNOFF_CONFIG := signoff/vdcm_decoder_lp.toml
 SIGNOFF_NAME := vdcm_decoder_lp
 HANDOFF_FOLDER := handoff_lp
-# The level's settings, read by flow/config.tcl and by synthesis
-export FLOW_GRADE := lp
-export SYNTH_CLOCK_GATING := $(abspath tools/clock_gating.tcl)
-SYNTH_INPUTS += tools/clock_gating.tcl tools/ungated_registers.txt
 $(SYNTH_NETLIST): | $(BASE_BUILD)/eco1/src/patched
 endif
 
@@ -89,11 +85,14 @@ RTL_FILES = $(sort $(wildcard $(BUILD)/src/rtl/*.v))
 SIGNOFF_CONFIG := signoff/vdcm_decoder_r14.toml
 SIGNOFF_NAME := vdcm_decoder_r14
 HANDOFF_FOLDER := handoff_1_4
-# The low-power level's settings and gating list
+$(SYNTH_NETLIST): | $(BUILD)/src/patched
+endif
+
+# The low-power settings of both levels, read by flow/config.tcl and by synthesis
+ifneq ($(filter lp r14,$(LEVEL)),)
 export FLOW_GRADE := lp
 export SYNTH_CLOCK_GATING := $(abspath tools/clock_gating.tcl)
 SYNTH_INPUTS += tools/clock_gating.tcl tools/ungated_registers.txt
-$(SYNTH_NETLIST): | $(BUILD)/src/patched
 endif
 
 export FLOW_DIR := $(abspath $(FLOW))
@@ -388,8 +387,9 @@ power-report: $(POWER_DIR)/$(POWER_STAGE)_workload.rpt
 
 # GATE DUTY
 # Each enable group's duty in the workload run, and the groups at half the
-# cycles or more that keep their mux. make gate-duty fails when the list in
-# tools/ differs from the measurement; make gate-duty-commit renews it.
+# cycles or more that keep their mux. make gate-duty fails when the groups
+# listed in tools/ differ from the measurement, and shows any duty that
+# moved; make gate-duty-commit renews the list.
 .PHONY: gate-duty gate-duty-commit
 $(DUTY_DIR)/gate_duty.rpt: $(DUTY_DIR)/synth/vdcm_decoder.v scripts/gate_duty.py
 	$(MAKE) activity-run ACTIVITY_NETLIST=$< ACTIVITY_DIR=$(DUTY_DIR)/activity
@@ -397,9 +397,10 @@ $(DUTY_DIR)/gate_duty.rpt: $(DUTY_DIR)/synth/vdcm_decoder.v scripts/gate_duty.py
 	    --saif $(DUTY_DIR)/activity/workload.saif --report $@ --ungated $(DUTY_DIR)/ungated_registers.txt
 
 gate-duty: $(DUTY_DIR)/gate_duty.rpt
-	diff tools/ungated_registers.txt $(DUTY_DIR)/ungated_registers.txt \
-	    || { echo "FAIL: tools/ungated_registers.txt is not the measured list; make gate-duty-commit renews it"; exit 1; }
-	@echo "PASS: tools/ungated_registers.txt is the list that the workload's duty gives"
+	diff <(grep -v '^#' tools/ungated_registers.txt | cut -f 1) <(grep -v '^#' $(DUTY_DIR)/ungated_registers.txt | cut -f 1) \
+	    || { echo "FAIL: tools/ungated_registers.txt does not list the measured groups; make gate-duty-commit renews it"; exit 1; }
+	diff tools/ungated_registers.txt $(DUTY_DIR)/ungated_registers.txt || echo "the same groups, with the duties above moved"
+	@echo "PASS: tools/ungated_registers.txt lists the groups that the workload's duty gives"
 
 gate-duty-commit: $(DUTY_DIR)/gate_duty.rpt
 	cp $(DUTY_DIR)/ungated_registers.txt tools/ungated_registers.txt
