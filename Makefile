@@ -435,15 +435,16 @@ handoff_commit = $(or $(RELEASE_SOURCES_$(LEVEL)),$(shell git log -1 --format=%H
 # RELEASED LEVELS
 # A released level's views name the commit of its release's sources, so that
 # a later commit to the shared flow (another level's settings) leaves
-# handoff/, handoff_1_1/, handoff_1100/ and handoff_lp/ as they were. The
-# stamp holds only while the level rebuilds its release: make handoff
-# compares its GDS, netlist and SPEF with the SHA-256 of
-# runs/release_1_3.sha256 and stops on any difference.
+# handoff/, handoff_1_1/, handoff_1100/, handoff_lp/ and handoff_1_4/ as they
+# were. The stamp holds only while the level rebuilds its release: make
+# handoff compares its GDS, netlist and SPEF with the SHA-256 of
+# runs/release_1_4.sha256 and stops on any difference.
 RELEASE_SOURCES_base := a3c1eb498db40d7bd742d0550c012d59fd4629f1
 RELEASE_SOURCES_eco1 := a545d4cedf672056836b8a04e73198e4cd6f956a
 RELEASE_SOURCES_1100 := 68a3c36748b729568b15325f15ba4895f9e97cb0
 RELEASE_SOURCES_lp := f96a1c27dff2a74f740143275c9613d0f2c94699
-RELEASE_SUMS := runs/release_1_3.sha256
+RELEASE_SOURCES_r14 := abc0ebdcffe52fc86f913639017a7e217be48e7e
+RELEASE_SUMS := runs/release_1_4.sha256
 
 $(HANDOFF_RAW)/vdcm_decoder_%.lib: $(FLOW)/final.odb $(FLOW)/final.spef flow/handoff.tcl $(COMMON) $(SDC)
 	@mkdir -p $(HANDOFF_RAW)
