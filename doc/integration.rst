@@ -595,3 +595,84 @@ point on average. The static drop with ideal supplies at those points is
 near the centre of the die. The workload's energy is 589 nJ against 637 nJ.
 Over the scanout beats alone the flow's report gives 58.7 mW against
 63.6 mW for release 1.1.
+
+Release 1.4
+-----------
+
+Release 1.4 (``vdcm_decoder_r14``) is the low-power level rebuilt with five
+faults of the register and scanout behaviour mended. A chip takes it in the
+slot of releases 1.1 and 1.3: the outline, every pin's position, layer and
+order, and the power grid and its feed points are those of release 1.1, and
+sign-off's frozen check holds the pins, pin order and outline to the 1.0
+layout. The constraints, port budgets and scan ports are release 1.1's.
+What software and the neighbours see differs from releases 1.0 to 1.3 only
+where the interface specification says "from release 1.4": ``ERRORS``
+through a decode-domain reset and right after its clear, ``STATUS`` and
+``FRAME_COUNT`` after ``hresetn`` and around ``rst_n``, and scanout around
+a re-encoder job run inside a frame, whose hold-off is now counted between
+slice rows only. After ``hresetn`` the block sends its configuration to the
+decode domain three ``hclk`` cycles later than before, still within the
+24 ``hclk`` cycles that a write takes to reach it. The figures below come
+from the level's sign-off and the flow's reports on its routed layout (run
+record "Release 1.4").
+
+Views
+~~~~~
+
+The views are in ``handoff_1_4/``, under the same file names, built by
+``make LEVEL=r14 handoff`` and copied by ``make LEVEL=r14 handoff-commit``.
+The SDC is that of release 1.1.
+
+Clocks
+~~~~~~
+
+Clock insertion delay on the level's extracted wires:
+
+=====  ======  ==================  =========  ========
+clock  corner  registers (ps)      mean (ps)  skew (ps)
+=====  ======  ==================  =========  ========
+clk    SS      418.6 to 468.1      435.2      49.6
+clk    TT      311.1 to 344.8      324.2      33.7
+clk    FF      246.0 to 277.6      261.5      31.7
+hclk   SS      124.9 to 132.5      128.1      7.6
+hclk   TT      88.4 to 94.0        90.9       5.5
+hclk   FF      68.0 to 72.9        70.3       4.9
+=====  ======  ==================  =========  ========
+
+At SS the ``clk`` mean insertion is 17 ps longer than the low-power
+level's (417.9 ps). A chip must balance its trees to the implementation
+that it holds.
+
+Port budgets
+~~~~~~~~~~~~
+
+The worst margins of the level's Liberty models against the budgets:
+
+====================================  ========  ==========  ==========
+interface                             arc       SS (ps)     FF (ps)
+====================================  ========  ==========  ==========
+``fm_rsp_`` in                        setup     157.0       312.9
+``fm_req_ready`` in                   setup     193.0       348.9
+``fm_req_`` out                       output    301.2       391.1
+``fm_rsp_ready`` out                  output    196.4       348.4
+``pt_in_`` in                         setup     309.6       455.5
+``pt_out_`` out                       output    344.3       471.2
+``re_req_`` in                        setup     173.7       359.0
+``re_px_ready`` in                    setup     165.2       355.1
+``re_`` out                           output    140.2       403.7
+``so_ready`` in                       setup     147.0       328.9
+``so_`` out                           output    204.7       384.4
+scan in, chains 0 to 14               setup     231.6       423.0
+scan out, chains 0 to 14              output    223.2       402.8
+AHB in, ``hresetn``                   setup     1,416.7     1,711.8
+AHB out                               output    1,810.1     1,902.9
+====================================  ========  ==========  ==========
+
+Power
+~~~~~
+
+Power on the workload run at 1.0 GHz from sign-off's power check at TT,
+with the macros' estimates added, is 54.79 mW (22.20 mW in the cells),
+against the low-power level's 54.85 mW. VDD and VSS each carry 78.3 mA at
+0.7 V through the same feed points, and the static drop with ideal
+supplies there is 3.3 mV (0.48%) on VDD and 3.8 mV (0.55%) on VSS.
