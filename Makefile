@@ -640,11 +640,13 @@ damage-db:
 	DAMAGE_DB=$(abspath $(DAMAGE_DB)) $(PNR) $(DAMAGE_SCRIPT)
 
 # RELEASE 1.1 SOURCES
-# The patched copy of the RTL and bench that LEVEL=eco1 builds from
+# The patched copy of the RTL and bench that LEVEL=eco1 builds from. Its
+# stamp reads rtl/ at every level, so that a level whose own RTL is another
+# copy does not rebuild it while CI's other levels read it.
 ECO_SRC := $(BASE_BUILD)/eco1/src
 
 ifneq ($(LEVEL),eco1)
-$(BASE_BUILD)/eco1/src.sums: eco/rtl.patch eco/tb.patch $(RTL_FILES) tb/vdcm_decoder_tb.sv tb/reset_x_tb.sv tb/scan_shift_tb.sv
+$(BASE_BUILD)/eco1/src.sums: eco/rtl.patch eco/tb.patch $(sort $(wildcard rtl/*.v)) tb/vdcm_decoder_tb.sv tb/reset_x_tb.sv tb/scan_shift_tb.sv
 $(ECO_SRC)/patched: $(BASE_BUILD)/eco1/src.sums
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
