@@ -172,6 +172,21 @@ file                            SHA-256
 The 1.0 flow, rebuilt on this machine beside the level, repeated its three
 SHA-256 of the release 1.3 record.
 
+A first run with the release bars, ``SIGNOFF_FLAGS=--release`` on the same
+build, was stopped 17 minutes in, after equivalence, when the kernel ended
+a 14.7 GB sign-off process for want of memory: ``make ci`` from a clean
+clone was running beside it. Sign-off and CI should not share this machine.
+
+CI
+--
+
+``.ci/run`` from a clean clone of commit 0dd6636 with an empty HOME passed
+in 24.8 minutes, with the sign-off above beside it. The clone before it,
+of commit f5059df, failed in 20.5 minutes: the grade's job rebuilt
+``build/eco1/src`` while other jobs read it (``touch: cannot touch
+'build/eco1/src/patched'``), because the stamp of that copy hashed each
+level's own RTL copy. Since 0dd6636 it hashes ``rtl/`` at every level.
+
 Not run
 -------
 
