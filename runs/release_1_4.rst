@@ -172,6 +172,16 @@ file                            SHA-256
 The 1.0 flow, rebuilt on this machine beside the level, repeated its three
 SHA-256 of the release 1.3 record.
 
+``make LEVEL=r14 THREADS=6 signoff-level SIGNOFF_FLAGS=--release`` then
+ran on the same build from commit 0dd6636, while the commits after it
+changed only the record and the README, and took 82 minutes. Every figure
+of ``runs/signoff.csv`` equalled the first run's, and the seven fault
+entries planted only at a release failed their checks as they must::
+
+    PASS  faults       11 of 11 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS vdcm_decoder_r14: 32 passed; not applicable: antenna, levels
+
 A first run with the release bars, ``SIGNOFF_FLAGS=--release`` on the same
 build, was stopped 17 minutes in, after equivalence, when the kernel ended
 a 14.7 GB sign-off process for want of memory: ``make ci`` from a clean

@@ -220,7 +220,7 @@ clocks are ideal, so hold is only meaningful from the tree onwards.
      - 93,709 (1.0), 93,736 (1.1), 93,416 (grade), 90,968 (low-power)
    * - `Release 1.4 <release_1_4.rst>`_
      - d1ed61e with ``eco/rtl.patch`` and ``eco/rtl_1_4.patch``, gated (commit 6b46e81)
-     - final, SIGNOFF PASS at ``vdcm_decoder_r14``, 54.79 mW
+     - final, SIGNOFF PASS at ``vdcm_decoder_r14``, then with ``--release`` (0dd6636), 54.79 mW
      - 49.9 (sign-off)
      - 0
      - 3.7 (FF, sign-off)
