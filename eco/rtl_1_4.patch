@@ -28,6 +28,42 @@
              INDEX_FRAME_COUNT:    read_value[15:0]  = status_frame_count;
              INDEX_PANEL_WIDTH:    read_value[11:0]  = panel_width_next;
              INDEX_PANEL_HEIGHT:   read_value[11:0]  = panel_height_next;
+--- a/rtl/block_buffer.v
++++ b/rtl/block_buffer.v
+@@ -10,6 +10,7 @@
+     input  wire        write_done,      // last column of the block
+     input  wire [47:0] pixels,          // line 0 pixel at [23:0], line 1 at [47:24]
+     output wire        px_valid,
++    output wire        px_second_valid, // the block after the head one is complete too
+     input  wire        px_ready,
+     output wire [95:0] px_data
+ );
+@@ -78,6 +79,7 @@
+     assign space    = !reserved_q[1];
+     assign empty    = (reserved_q == 2'd0);
+     assign px_valid = full_q[read_slot_q];
++    assign px_second_valid = &full_q;
+ 
+     // beats are line 0 pixels 0-3 and 4-7, then line 1 pixels 0-3 and 4-7
+     reg [95:0] beat_pixels;
+--- a/rtl/block_datapath.v
++++ b/rtl/block_datapath.v
+@@ -15,6 +15,7 @@
+     input  wire [6:0]   record_width_blocks,
+     input  wire         record_last,
+     output wire         px_valid,
++    output wire         px_second_valid,
+     input  wire         px_ready,
+     output wire [95:0]  px_data,
+     output wire         idle
+@@ -293,6 +294,7 @@
+         .write_done   (slot_q[19]),
+         .pixels       (rgb_q),
+         .px_valid     (px_valid),
++        .px_second_valid (px_second_valid),
+         .px_ready     (px_ready),
+         .px_data      (px_data)
+     );
 --- a/rtl/config_sync.v
 +++ b/rtl/config_sync.v
 @@ -39,15 +39,31 @@
@@ -237,3 +273,96 @@
  
      assign planned_pop = output_fire;
  
+--- a/rtl/pixel_output.v
++++ b/rtl/pixel_output.v
+@@ -19,6 +19,7 @@
+ 
+     // DECODER PIXELS
+     input  wire [NUM_DECODERS-1:0]    px_valid,
++    input  wire [NUM_DECODERS-1:0]    px_second_valid,
+     output wire [NUM_DECODERS-1:0]    px_ready,
+     input  wire [96*NUM_DECODERS-1:0] px_data,
+     input  wire                       buffers_filled,   // from the fetch unit
+@@ -63,6 +64,7 @@
+     reg         current_first_row_q;
+     reg         current_last_row_q;
+     reg         current_sync_q;          // wait for every decoder's first block
++    reg         current_after_job_q;     // and, after a re-encoder job, for its second block too
+     reg         previous_reencode_q;
+     reg  [6:0]  last_column_q;
+     reg  [10:0] last_block_row_q;
+@@ -82,7 +84,13 @@
+     // A frame, the first row after a re-encoder job, and a row that waited for a rewrite start once
+     // every decoder has its first block and its input buffer is as full as the fetch can make it.
+     // No decoder then runs dry before its next response arrives.
+-    wire start_allowed = ~(at_start_q & current_sync_q) | ((&px_valid) & buffers_filled);
++    // The job's decoder takes its scanout slice during the job, but starts the slice's second
++    // block only once the job's last block has left. A row after a job therefore also waits for
++    // every decoder's second block, unless the slice is a single block, so that the job's decoder
++    // is as far ahead as in a running row.
++    wire single_block  = (last_column_q == 7'd0) & (last_block_row_q == 11'd0);
++    wire second_ready  = ~current_after_job_q | (&px_second_valid) | single_block;
++    wire start_allowed = ~(at_start_q & current_sync_q) | ((&px_valid) & buffers_filled & second_ready);
+     wire take          = current_valid_q & path_ready & start_allowed;
+     wire transfer      = take & px_valid[source_q];
+ 
+@@ -136,6 +144,7 @@
+             current_first_row_q <= 1'b0;
+             current_last_row_q  <= 1'b0;
+             current_sync_q      <= 1'b0;
++            current_after_job_q <= 1'b0;
+             previous_reencode_q <= 1'b0;
+             last_column_q       <= 7'd0;
+             last_block_row_q    <= 11'd0;
+@@ -148,6 +157,7 @@
+                 current_first_row_q <= head_first_row & ~head_reencode;
+                 current_last_row_q  <= head_last_row & ~head_reencode;
+                 current_sync_q      <= ~head_reencode & (head_first_row | previous_was_reencode | head_resync);
++                current_after_job_q <= ~head_reencode & previous_was_reencode;
+                 last_column_q       <= head_width_blocks - 7'd1;
+                 last_block_row_q    <= head_block_rows - 11'd1;
+             end else if (job_done) begin
+--- a/rtl/slice_decoder.v
++++ b/rtl/slice_decoder.v
+@@ -17,6 +17,7 @@
+     output wire         wr_drain,           // pulse: one beat has left the staging FIFO
+ 
+     output wire         px_valid,
++    output wire         px_second_valid,
+     input  wire         px_ready,
+     output wire [95:0]  px_data,
+ 
+@@ -509,6 +510,7 @@
+         .record_width_blocks (record_width_q),
+         .record_last         (record_last_q),
+         .px_valid            (px_valid),
++        .px_second_valid     (px_second_valid),
+         .px_ready            (px_ready),
+         .px_data             (px_data),
+         .idle                (datapath_idle)
+--- a/rtl/vdcm_decoder.v
++++ b/rtl/vdcm_decoder.v
+@@ -265,6 +265,7 @@
+ 
+     // SLICE DECODERS
+     wire [NUM_DECODERS-1:0]    px_valid;
++    wire [NUM_DECODERS-1:0]    px_second_valid;
+     wire [NUM_DECODERS-1:0]    px_ready;
+     wire [96*NUM_DECODERS-1:0] px_data;
+     wire [3*NUM_DECODERS-1:0]  error_pulse;
+@@ -294,6 +295,7 @@
+                 .wr_release       (wr_release[decoder]),
+                 .wr_drain         (wr_drain[decoder]),
+                 .px_valid         (px_valid[decoder]),
++                .px_second_valid  (px_second_valid[decoder]),
+                 .px_ready         (px_ready[decoder]),
+                 .px_data          (px_data[96*decoder +: 96]),
+                 .error_pulse      (error_pulse[3*decoder +: 3]),
+@@ -327,6 +329,7 @@
+         .job_resync       (output_job_resync),
+         .job_last_row     (output_job_last_row),
+         .px_valid         (px_valid),
++        .px_second_valid  (px_second_valid),
+         .px_ready         (px_ready),
+         .px_data          (px_data),
+         .buffers_filled   (buffers_filled),
