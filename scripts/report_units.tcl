@@ -276,6 +276,10 @@ foreach name $logic_cells {
     } else {
         set votes {}
         foreach port [dict keys $reached_ports($name)] {
+            # A chain's last flop can share its output buffer with a data port
+            if {[string match scan_out* $port]} {
+                continue
+            }
             set unit [port_unit $port]
             if {$unit eq ""} {
                 lappend unclassified "$name: reaches port $port of no unit"
