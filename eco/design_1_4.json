@@ -39,9 +39,8 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=modes",
+      "+test=modes,bpp12",
       "+test=geometry",
-      "+test=bpp12",
       "+test=reencoder",
       "+test=reset_decode",
       "+test=reset_fabric",
@@ -50,7 +49,8 @@
       "+test=workload",
       "+test=reset_both",
       "+test=rewrite",
-      "+test=bus_error"
+      "+test=bus_error",
+      "+test=row_after_job"
     ]
   },
   "spec": "doc/plan.rst",

@@ -348,7 +348,36 @@
      int gap_jobs = 0;                 // jobs whose first beat fell in a slice-row gap of a frame
      longint enable_cycle = -1;        // CONTROL.enable last written to 1
      bit frame_gap_open = 1'b0;        // a gap between frames that follow one another is measured
-@@ -1198,17 +1212,22 @@
+@@ -601,6 +615,19 @@
+     int frame_gap_round_trip = 0;
+     int frame_gap_checks = 0;
+     int least_frame_gap_margin = 1 << 30;
++    bit watch_rows_after_jobs = 1'b0; // the slice row after a job may have no idle cycle
++    bit after_job_armed = 1'b0;       // a job's first beat fell between slice rows or frames
++    bit after_job_active = 1'b0;      // the row after it is being watched
++    int after_job_row = 0;
++    int after_job_last_beat = 0;
++    longint after_job_first_cycle = 0;
++    bit after_job_frame_start = 1'b0; // the watched row is a frame's first
++    int after_job_idle = 0;           // idle cycles seen in the row being watched
++    int after_job_rows = 0;           // watched rows completed
++    int after_job_frame_rows = 0;     // of them first rows of a frame
++    int after_job_requests = 0;
++    int after_job_frame_requests = 0;
++    bit after_job_columns [0:3] = '{0, 0, 0, 0};
+ 
+     // RE-ENCODER STATE
+     typedef struct packed {
+@@ -627,6 +654,8 @@
+     longint job_end_cycle = -1;
+     int re_px_ready_percent = 100;
+     int re_px_ready_low_remaining = 0;
++    int last_block_stall = 0;         // cycles re_px_ready is held low once a job's last block is due
++    int last_block_stalls = 0;
+     int least_wait_margin = 1 << 30;
+     bit job_version = 1'b0;           // version of the job's slice in frame memory
+     job_layout_t job_layouts [0:1];   // the layout at acceptance, and the previous frame's
+@@ -1198,17 +1227,22 @@
          if (held)
              rewrite_gap_checks++;
          if (so_gap_job || held)
@@ -373,7 +402,78 @@
                                         gap, so_index, so_gap_px_ready_low, bound, rewrite_term, round_trip, job_note));
              end else if (limit - gap < least_holdoff_margin)
                  least_holdoff_margin = int'(limit - gap);
-@@ -2282,6 +2301,7 @@
+@@ -1270,9 +1304,18 @@
+             frame_gap_open = 1'b0;
+             held_rows.delete();
+             boundary_layouts = 1'b0;
++            after_job_armed = 1'b0;
++            after_job_active = 1'b0;
+             return;
+         end
+ 
++        // Row after a job, judged whatever so_ready does
++        if (after_job_active && so_valid !== 1'b1) begin
++            after_job_idle++;
++            report_error($sformatf("so_valid low in slice row %0d of frame %0d after a re-encoder job, before beat %0d, cycle %0d (%0d cycles after the row's first beat, so_ready %b)",
++                                   after_job_row, frames_done, so_index, cycle, cycle - after_job_first_cycle, so_ready));
++        end
++
+         // Idle inside a frame, reported once for each run of idle cycles
+         if (so_in_frame && so_ready && so_valid !== 1'b1) begin
+             if (so_gap_open) begin
+@@ -1295,6 +1338,8 @@
+             end else if (so_in_frame)
+                 report_error($sformatf("re-encoder job for slice (%0d, %0d) started inside a slice row, at beat %0d",
+                                        job_row, job_column, so_index));
++            if (watch_rows_after_jobs && (so_gap_open || !so_in_frame))
++                after_job_armed = 1'b1;
+         end
+         if (so_gap_open) begin
+             if (re_px_ready !== 1'b1)
+@@ -1344,6 +1389,23 @@
+                 report_error($sformatf("so_frame_start high inside a frame at beat %0d", so_index));
+             end
+ 
++            if (after_job_armed && so_index % slice_row_beats == 0) begin
++                after_job_armed = 1'b0;
++                after_job_active = 1'b1;
++                after_job_row = so_index / slice_row_beats;
++                after_job_last_beat = so_index + slice_row_beats - 1;
++                after_job_first_cycle = cycle;
++                after_job_frame_start = so_index == 0;
++                after_job_idle = 0;
++            end else if (after_job_active && so_index == after_job_last_beat) begin
++                after_job_active = 1'b0;
++                after_job_rows++;
++                if (after_job_frame_start)
++                    after_job_frame_rows++;
++                trace($sformatf("slice row %0d after the job left in %0d cycles, %0d of them idle",
++                                after_job_row, cycle - after_job_first_cycle + 1, after_job_idle));
++            end
++
+             expected = scanout_expected(so_index);
+             expected_row_end = (so_index + 1) % block_row_beats == 0;
+             if (so_data !== expected)
+@@ -1510,6 +1572,10 @@
+                 trace($sformatf("job (%0d, %0d) last beat taken", job_row, job_column));
+                 jobs_done++;
+             end
++            if (job_outstanding && last_block_stall > 0 && job_beat == last_beat - 4) begin
++                re_px_ready_low_remaining = last_block_stall;
++                last_block_stalls++;
++            end
+         end
+     endtask
+ 
+@@ -2252,6 +2318,7 @@
+     endtask
+ 
+     task automatic test_bpp12();
++        back_to_back_bursts = 0;
+         load_case("bpp12");
+         program_case();
+         set_memory(70, 2, 80, 0, 0);
+@@ -2282,6 +2349,7 @@
          int column;
          int taken_row;
          int stall;
@@ -381,7 +481,7 @@
          load_case("modes");
          program_case();
          set_memory(100, 24, 24, 0, 0);
-@@ -2488,6 +2508,81 @@
+@@ -2488,6 +2556,81 @@
          if (jobs_done != jobs_before + SMALL_ROW_JOBS)
              report_error($sformatf("rows_small: %0d re-encoder jobs completed, %0d were requested",
                                     jobs_done - jobs_before, SMALL_ROW_JOBS));
@@ -463,7 +563,7 @@
      endtask
  
      task automatic test_reset_decode();
-@@ -2766,6 +2861,31 @@
+@@ -2766,6 +2909,31 @@
          expect_errors(0, "clean stream after the decode resets with scanout running");
      endtask
  
@@ -495,7 +595,7 @@
      task automatic test_reset_fabric();
          longint request_frame;
          longint jobs_before;
-@@ -2774,6 +2894,7 @@
+@@ -2774,6 +2942,7 @@
          int boundary_before;
          int previous_before;
          longint accept_offset;
@@ -503,7 +603,7 @@
          load_case("modes");
          extend_watchdog(frame_cycles_estimate(4) + 30000);
  
-@@ -2869,7 +2990,7 @@
+@@ -2869,7 +3038,7 @@
          request_frame = frames_done;
          jobs_before = jobs_done;
          gap_jobs_before = gap_jobs;
@@ -512,7 +612,7 @@
          @(negedge clk);
          scanout_stop_cycle = cycle + hclk_in_clk(WRITE_CROSSING_HCLK);
          queue_request(random_slice_row(), random_range(STREAM_TEST, 0, 7), 1'b0, 1'b1);
-@@ -2893,6 +3014,30 @@
+@@ -2893,6 +3062,30 @@
          expect_register(FRAME_BASE, 32'd0, "FRAME_BASE after hresetn in rows_h16");
          expect_status_busy(1'b0, "after the frame that hresetn let finish");
  
@@ -543,7 +643,7 @@
          // A new geometry, bits per pixel and base written early in a frame. The frame, and a
          // job taken after the write has crossed, keep the frame's configuration, and the next
          // frames show rows_moved from its own part of memory.
-@@ -3100,15 +3245,70 @@
+@@ -3100,15 +3293,70 @@
              report_error($sformatf("%s: the slices flag ERRORS %b together, the case expects %b", name, union_flags, 3'(expected_error_mask)));
      endtask
  
@@ -615,7 +715,7 @@
              start_scanout();
              while (!so_in_frame)
                  @(negedge clk);
-@@ -3122,6 +3322,7 @@
+@@ -3122,6 +3370,7 @@
              expect_errors(expected_error_mask, {cases[i], " sticky bits after a job"});
  
              if (cases[i] == "err_underflow") begin
@@ -623,7 +723,7 @@
                  pulse_fabric_reset();
                  expect_errors(0, "ERRORS right after hresetn");
                  wait_hclk(2 * CLEAR_CROSSING_HCLK);
-@@ -3131,18 +3332,29 @@
+@@ -3131,18 +3380,29 @@
                  wait_hclk(CLEAR_CROSSING_HCLK);
                  expect_errors(expected_error_mask, {cases[i], " after clearing the other bits"});
  
@@ -655,7 +755,7 @@
              end
  
              decode_on_every_decoder(cases[i]);
-@@ -3173,6 +3385,8 @@
+@@ -3173,6 +3433,8 @@
      endtask
  
      task automatic test_reset_both();
@@ -664,7 +764,7 @@
          load_case("modes");
          program_case();
          set_memory(90, 4, 30, 5, 0);
-@@ -3200,6 +3414,32 @@
+@@ -3200,6 +3462,32 @@
          stop_scanout();
          wait_scanout_stopped();
          expect_errors(0, "clean stream");
@@ -697,7 +797,7 @@
      endtask
  
      // Every rewrite exchanges its slice for the other version, so the bench knows from each
-@@ -3335,10 +3575,10 @@
+@@ -3335,10 +3623,10 @@
              rewrite_job_in_frame(cases[i], row, random_range(STREAM_TEST, 0, row), random_range(STREAM_TEST, 0, 3));
              rewrite_job_in_frame(cases[i], first_row > 1 ? first_row - 2 : 0, first_row, first_column + 4);
  
@@ -712,3 +812,150 @@
              rewrite_job_in_frame(cases[i], 0, 2, random_range(STREAM_TEST, 0, 3));
  
              // One that passes shortly before the end of the row after the job, so that the
+@@ -3693,8 +3981,100 @@
+         note($sformatf("%0d ERROR responses", error_responses - responses_before));
+     endtask
+ 
++    // SLICE ROW AFTER A JOB
++    // The re-encoder holds re_px_ready low once the job's last block is due, so the row that
++    // follows can start as soon as the job ends. A job between frames is requested right after
++    // a frame's last beat, for a slice of the last row. Any other is requested early in a slice
++    // row far enough from the frame's end that the rows committed ahead of it still leave a
++    // boundary inside the frame.
++    task automatic watched_job(input int column, input int stall, input bit between_frames, input int last_request_row);
++        int rows_before = after_job_rows;
++        int frame_rows_before = after_job_frame_rows;
++        int gap_jobs_before = gap_jobs;
++        int request_row;
++        string place;
++
++        if (between_frames) begin
++            wait_frames(1);
++            request_row = slice_rows - 1;
++        end else begin
++            while (!(so_in_frame && !so_gap_open && so_index / slice_row_beats <= last_request_row
++                     && so_index % slice_row_beats < slice_row_beats / 8))
++                @(negedge clk);
++            request_row = so_index / slice_row_beats;
++        end
++        last_block_stall = stall;
++        queue_request(request_row, column, 1'b0, 1'b0);
++        wait_jobs_done();
++        last_block_stall = 0;
++        if (!after_job_armed && !after_job_active && after_job_rows == rows_before) begin
++            report_error($sformatf("row_after_job: job (%0d, %0d) did not start between slice rows or frames", job_row, job_column));
++            return;
++        end
++        while (after_job_rows == rows_before)
++            @(negedge clk);
++
++        place = after_job_frame_rows != frame_rows_before ? "between frames" : "between slice rows";
++        note($sformatf("row_after_job: job (%0d, %0d) %s, re_px_ready low %0d cycles on its last block, slice row %0d after it had %0d idle cycles",
++                       job_row, job_column, place, stall, after_job_row, after_job_idle));
++        if (between_frames && after_job_frame_rows == frame_rows_before)
++            report_error($sformatf("row_after_job: job (%0d, %0d) requested after a frame's last beat ran inside the next frame, the step misses its purpose",
++                                   job_row, job_column));
++        if (!between_frames && gap_jobs == gap_jobs_before)
++            report_error($sformatf("row_after_job: job (%0d, %0d) requested in slice row %0d did not run between two slice rows of that frame",
++                                   job_row, job_column, request_row));
++    endtask
++
++    // The last frame_jobs jobs of the list are requested between frames
++    task automatic jobs_after_rows(input string name, input int columns [$], input int stalls [$], input int frame_jobs,
++                                   input int last_request_row);
++        load_case(name);
++        program_case();
++        set_memory(100, 8, 16, 0, 0);
++        so_ready_percent = 100;
++        re_px_ready_percent = 100;
++        extend_watchdog(columns.size() * (2 * frame_beats + job_beats + 4000) + 20000);
++        start_scanout();
++        foreach (columns[job]) begin
++            watched_job(columns[job], stalls[job], job >= columns.size() - frame_jobs, last_request_row);
++            after_job_columns[columns[job] & 3] = 1'b1;
++        end
++        after_job_requests += columns.size();
++        after_job_frame_requests += frame_jobs;
++        stop_scanout();
++        wait_scanout_stopped();
++        expect_errors(0, {name, " clean stream after the jobs"});
++    endtask
++
++    task automatic test_row_after_job();
++        longint jobs_before = jobs_done;
++        watch_rows_after_jobs = 1'b1;
++        jobs_after_rows("rows", '{0, 1, 2, 3, 0, 1, 0, 3, 0, 3}, '{39, 24, 60, 12, 20, 60, 4, 39, 39, 60}, 2, 3);
++        jobs_after_rows("rows_small", '{0, 1, 0}, '{60, 48, 60}, 0, 15);
++        jobs_after_rows("modes", '{0, 1, 2}, '{60, 39, 20}, 3, 0);
++        jobs_after_rows("bpp12", '{0, 1, 3}, '{24, 60, 4}, 3, 0);
++        watch_rows_after_jobs = 1'b0;
++
++        note($sformatf("row_after_job: %0d jobs, %0d stalled on their last block, %0d slice rows after them watched (%0d first rows of a frame), %0d hold-off checks, least margin %0d cycles on the wait and %0d on the hold-off, R up to %0d",
++                       jobs_done - jobs_before, last_block_stalls, after_job_rows, after_job_frame_rows, holdoff_checks,
++                       least_wait_margin, least_holdoff_margin, round_trip_max));
++        if (last_block_stalls != after_job_requests)
++            report_error($sformatf("row_after_job: re_px_ready was held low on the last block of %0d jobs, %0d expected",
++                                   last_block_stalls, after_job_requests));
++        if (jobs_done - jobs_before != after_job_requests || after_job_rows != after_job_requests)
++            report_error($sformatf("row_after_job: %0d jobs completed and %0d rows after them watched, %0d requested",
++                                   jobs_done - jobs_before, after_job_rows, after_job_requests));
++        if (after_job_frame_rows != after_job_frame_requests)
++            report_error($sformatf("row_after_job: %0d first rows of a frame watched after a job, %0d expected",
++                                   after_job_frame_rows, after_job_frame_requests));
++        for (int column = 0; column < 4; column++)
++            if (!after_job_columns[column])
++                report_error($sformatf("row_after_job: no job on decoder column %0d", column));
++    endtask
++
+     // RUN
+     initial begin
++        int start;
+         for (int i = 0; i < 2; i++) begin
+             pt_history_valid[i] = 1'b0;
+             pt_history_addr[i] = '0;
+@@ -3714,21 +4094,30 @@
+         wait_registers_taken();
+         check_reset_values("after power-up");
+ 
+-        case (test_name)
+-            "modes":        test_modes();
+-            "geometry":     test_geometry();
+-            "bpp12":        test_bpp12();
+-            "reencoder":    test_reencoder();
+-            "reset_decode": test_reset_decode();
+-            "reset_fabric": test_reset_fabric();
+-            "frame_count":  test_frame_count();
+-            "errors":       test_errors();
+-            "workload":     test_workload();
+-            "reset_both":   test_reset_both();
+-            "rewrite":      test_rewrite();
+-            "bus_error":    test_bus_error();
+-            default:        report_error($sformatf("unknown test %s", test_name));
+-        endcase
++        // Tests named together run one after another in a single simulation, each from the
++        // stopped scanout that the one before leaves
++        start = 0;
++        for (int i = 0; i <= test_name.len(); i++) begin
++            if (i < test_name.len() && test_name[i] != ",")
++                continue;
++            case (test_name.substr(start, i - 1))
++                "modes":         test_modes();
++                "geometry":      test_geometry();
++                "bpp12":         test_bpp12();
++                "reencoder":     test_reencoder();
++                "reset_decode":  test_reset_decode();
++                "reset_fabric":  test_reset_fabric();
++                "frame_count":   test_frame_count();
++                "errors":        test_errors();
++                "workload":      test_workload();
++                "reset_both":    test_reset_both();
++                "rewrite":       test_rewrite();
++                "bus_error":     test_bus_error();
++                "row_after_job": test_row_after_job();
++                default:         report_error($sformatf("unknown test %s", test_name.substr(start, i - 1)));
++            endcase
++            start = i + 1;
++        end
+ 
+         note($sformatf("%0d frames, %0d re-encoder jobs, %0d fetch requests, %0d pass-through cycles checked, %0d clk cycles",
+                        frames_done, jobs_done, fetch_requests, pt_checked, cycle));
