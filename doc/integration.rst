@@ -169,7 +169,8 @@ port and the registers:
   and the next re-encoder request.
 * The re-encoder must make no request from a write of the geometry,
   ``BITS_PER_PIXEL`` or ``FRAME_BASE`` until the second ``so_frame_start``
-  after it, or, with scanout stopped, until 24 ``hclk`` cycles after it.
+  after it, or, with scanout stopped, until 24 ``hclk`` cycles after it
+  and after the cycle of the last frame's final beat.
 
 Reset and programming
 ---------------------

@@ -186,9 +186,10 @@ word is at ``FRAME_BASE + (4 * row + column + 1) * S - 1`` (modulo 2^24),
 with the configuration that the job used. No request may be made from a
 write of the geometry, ``BITS_PER_PIXEL`` or ``FRAME_BASE`` until the second
 ``so_frame_start`` after it, or, with scanout stopped, until 24 ``hclk``
-cycles after it. The rewrite is pending from the job's start until that word
-leaves on ``pt_out_``, and ``re_req_ready`` is high again from the second
-cycle after that word is on ``pt_out_``. While it is pending:
+cycles after it and after the cycle of the last frame's final beat. The
+rewrite is pending from the job's start until that word leaves on
+``pt_out_``, and ``re_req_ready`` is high again from the second cycle after
+that word is on ``pt_out_``. While it is pending:
 
 * ``re_req_ready`` stays low, so at most one rewrite is pending;
 * the block requests no word of that slice for scanout, so a scanout
@@ -386,8 +387,8 @@ Requests that meet
 * A re-encoder request for the slice being scanned out: it waits for the
   next slice-row boundary like any other, and its decode reads the frame
   memory as it is then.
-* A register write during a frame: taken at the next frame start. A
-  re-encoder job in that frame still uses the frame's configuration.
+* A register write during a frame: taken at the next frame start. No
+  re-encoder request may be made from the write on (see Re-encoder jobs).
 * ``rst_n`` and ``hresetn`` at once: as above.
 * A re-encoder request and the end of a frame in the same cycle: the job
   runs before the next frame's first slice row.
