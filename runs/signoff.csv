@@ -62,17 +62,17 @@ vdcm_decoder_lp,timed_endpoints,172242
 vdcm_decoder_lp,wire_length_um,801932
 vdcm_decoder_r14,bench_cycles,4096
 vdcm_decoder_r14,bench_gpixel_per_s,4
-vdcm_decoder_r14,cell_area_um2,18443.5
-vdcm_decoder_r14,cell_power_mw,22.2011
+vdcm_decoder_r14,cell_area_um2,18787.8
+vdcm_decoder_r14,cell_power_mw,22.4795
 vdcm_decoder_r14,core_area_um2,40336.2
 vdcm_decoder_r14,die_area_um2,42578.6
 vdcm_decoder_r14,excepted_endpoints,368
 vdcm_decoder_r14,exceptions,9
-vdcm_decoder_r14,hold_slack_ns,0.003659
+vdcm_decoder_r14,hold_slack_ns,0.008295
 vdcm_decoder_r14,max_delays_ns,1
 vdcm_decoder_r14,period_ns,1
-vdcm_decoder_r14,power_mw,54.7853
-vdcm_decoder_r14,setup_slack_ns,0.049894
-vdcm_decoder_r14,synth_cells,78698
-vdcm_decoder_r14,timed_endpoints,172305
-vdcm_decoder_r14,wire_length_um,810725
+vdcm_decoder_r14,power_mw,55.063
+vdcm_decoder_r14,setup_slack_ns,0.035845
+vdcm_decoder_r14,synth_cells,78868
+vdcm_decoder_r14,timed_endpoints,172310
+vdcm_decoder_r14,wire_length_um,804177
