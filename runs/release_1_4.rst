@@ -204,3 +204,55 @@ The five-level ``make signoff`` from a clean clone has not been run with
 release 1.4 in it. The level was signed off on the development build, whose
 1.0 layout its frozen check read. The releases 1.1, 1.2 and 1.3 were not
 signed off again here; their sources did not change.
+
+Row after a job
+---------------
+
+The first layout of release 1.4 paused scanout inside the slice row that
+follows a re-encoder job when the re-encoder held ``re_px_ready`` low on
+the job's last block. The job's decoder takes its scanout slice during the
+job but starts that slice's second block only once the job's last block
+has left, and the row started as soon as every decoder had its first
+block. Commit bad28ef makes such a row, and a frame whose first row
+follows a job, also wait for every decoder's second block, unless the
+slice is a single block.
+
+The bench's new run ``+test=row_after_job`` (jobs on all four columns in
+``rows`` and ``rows_small``, jobs between frames in ``modes`` and
+``bpp12``, stalls of 4 to 60 cycles) judges every cycle of the row after
+each job. On the first release 1.4 RTL it failed::
+
+    ERROR 2388.500 ns: so_valid low in slice row 2 of frame 0 after a re-encoder job, before beat 1040, cycle 2389 (16 cycles after the row's first beat, so_ready 1)
+    ERROR 22353.500 ns: so_valid low in slice row 0 of frame 5 after a re-encoder job, before beat 16, cycle 22354 (16 cycles after the row's first beat, so_ready 1)
+
+Pauses were 5 cycles after column 0 jobs and 1 after column 1 jobs. With
+the change the run passed with no idle cycle in its 19 rows, and the
+least margin to the hold-off bound was 325 cycles. Sign-off allows 12
+bench runs, so ``modes`` and ``bpp12`` now share one entry.
+
+The level was built afresh (``make LEVEL=r14 signoff-inputs THREADS=6``,
+78,868 synthesized cells against 78,698) and signed off with
+``make LEVEL=r14 signoff-level SIGNOFF_FLAGS=--record`` at commit df529d4::
+
+    PASS  power        4 of 4 items passed, 2749 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS vdcm_decoder_r14: 31 passed; not applicable: antenna, levels, record
+
+==========================  ====================  ====================
+figure                      first layout          row-after-job layout
+==========================  ====================  ====================
+power on the workload       54.79 mW              55.06 mW
+standard cells' share       22.20 mW              22.48 mW
+setup, func SS              +49.9 ps              +35.8 ps
+hold, SS and FF             +18.1 and +3.7 ps     +21.6 and +8.3 ps
+port-register skew          33.0 ps               25.7 ps
+static IR drop              0.55%                 0.55%
+placed cells, cell area     90,674, 18,443 um2    93,762, 18,788 um2
+mutants, all and control    30 of 30, 18 of 20    30 of 30, 18 of 20
+==========================  ====================  ====================
+
+The new layout has about 3,100 more cells, most of them hold and repair
+buffers (3,922 hold cells in its unit report); the cause was not looked
+into. The new views are in ``handoff_1_4/`` and their SHA-256 in
+``runs/release_1_4.sha256``. The level was not signed off with
+``--release`` after this change, and the shift setup figure was not read.
