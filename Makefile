@@ -107,10 +107,12 @@ COMMON := flow/common.tcl flow/config.tcl $(if $(FLOW_GRADE),flow/grade_$(FLOW_G
 # alone: the sums file is rewritten only when its text differs. It holds
 # the hashes without the file names, so a build folder of another name
 # reuses the stages.
+# CI's jobs run make side by side on shared stamps, so each writes a file of
+# its own and renames it into place.
 %.sums: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | cut -d ' ' -f 1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX); sha256sum $(filter-out FORCE,$^) | cut -d ' ' -f 1 > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else chmod 644 $$new; mv -f $$new $@; fi
 
 # Runs one stage script and keeps its log beside the databases
 define run_stage
