@@ -256,3 +256,10 @@ buffers (3,922 hold cells in its unit report); the cause was not looked
 into. The new views are in ``handoff_1_4/`` and their SHA-256 in
 ``runs/release_1_4.sha256``. The level was not signed off with
 ``--release`` after this change, and the shift setup figure was not read.
+
+``.ci/run`` from a clean clone of commit 94c2b1b with an empty HOME failed:
+the grade's job and another job rewrote ``build/eco1/src.sums`` through
+one temporary name (``mv: cannot stat 'build/eco1/src.sums.new'``). Since
+commit efd8984 each stamp is written to a file of its own and renamed, and
+``.ci/run`` from a clean clone of efd8984 with an empty HOME passed in 29
+minutes.
