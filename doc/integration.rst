@@ -205,9 +205,9 @@ Frame-memory reads) and the decoder latency ``P`` of 96 cycles, at 1.0 GHz:
 ====================================  ===============================  ================
 bound                                 formula                          value
 ====================================  ===============================  ================
-start latency of a frame or row       ``L = 8 * (R + 24) + P``         840 cycles
+start latency of a frame or row       ``L = 11 * (R + 16) + P``        1,031 cycles
 wait for a request's first beat       ``2 * W * H + 512 + R + P``      15,077 cycles
-hold-off of scanout by a job          ``W * H + R + P + L``            8,205 cycles
+hold-off of scanout by a job          ``W * H + R + P + L``            8,396 cycles
 ====================================  ===============================  ================
 
 The wait grows by the cycles ``so_ready`` is low and the hold-off by the

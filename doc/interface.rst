@@ -123,13 +123,19 @@ trip ``R``, from a request's acceptance to its first beat, is at most
 ``128 * N / Q - 16`` cycles (69 at 12 bpp in slices of 360 x 20), with
 ``fm_req_ready`` high and each request's beats in consecutive cycles.
 
-At that round trip the fetch brings a decoder its coded data no faster
-than the budget of ``B`` bits a block, so a stream can run ahead of the
-budget only on what the input buffer holds, which is the 56 beats beside
-the 8 outstanding (7,168 bits) less the 1,258 bits that the four funnels
-hold at most. Scanout has no gap while the stream keeps its fullness ``F_n``
-(specification, section Rate buffer and QP) at or below 5,900 after every
-block, and may pause where ``F_n`` rises above that.
+At that round trip the fetch brings a decoder its coded data no faster than
+the budget of ``B`` bits a block, so a stream can run ahead of the budget
+only on what the input buffer holds when its slice starts, less the 1,258
+bits that the four funnels hold at most. A slice row that starts from empty
+input buffers (see Re-encoder jobs) has the 56 beats beside the 8
+outstanding (7,168 bits). Any other row has only what was fetched for it
+while the row before ended. The block commits a decoder's next slice once
+no more than 24 beats of its buffer are claimed, 16 of them beside the 8
+outstanding (2,048 bits). Scanout therefore has no gap while the stream
+keeps its fullness ``F_n`` (specification, section Rate buffer and QP) at
+or below 5,900 after every block of a row that starts from empty input
+buffers, and at or below 780 in the other rows. It may pause where ``F_n``
+rises above these.
 
 Re-encoder jobs
 ---------------
@@ -171,13 +177,18 @@ bounds are:
 
 A frame, the first slice row after a job, and a row that waited for a
 rewrite start from empty input buffers. Their first beat goes out once
-every decoder has its first block and its input buffer holds 64 beats or
-the rest of its current and next slice, so that no decoder runs dry in
-the row. With at most 8 beats outstanding a decoder this takes up to
-eight round trips, and the start latency is
-``L = 8 * (R + 24) + P`` cycles from the block's first request for the
-row. Frames that follow one another are separated by at most ``L + 16``
-cycles.
+every decoder has its first block (from release 1.4, after a job also its
+second, unless the slice is one block) and its input buffer holds 64 beats
+or the rest of its current and next slice, so that no decoder runs dry in
+the row. Meanwhile a decoder reads up to 44 words out of its buffer (its
+funnels' 1,258 bits and three blocks of at most 503 bits), so it requests
+up to 84 beats in up to 11 rounds of two 4-beat requests, with at most 8
+beats outstanding. Each round takes a round trip and up to 16 cycles more,
+for its beats to be written into the buffer (two writes a beat) and the
+next request to be issued. With ``R`` the longest round trip in that time,
+the start latency is ``L = 11 * (R + 16) + P`` cycles from the block's
+first request for the row. Frames that follow one another are separated by
+at most ``L + 16`` cycles.
 
 A job is followed by the rewrite of its slice. The re-encoder writes the
 re-encoded slice through the pass-through, word by word in ascending address

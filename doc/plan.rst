@@ -133,10 +133,12 @@ BP-skip block that needs stuffing is coded as BP with zero levels, so no
 reconstructed sample changes. A slice then ends with at most about 1,300
 bits of padding, so the fetch stays ahead at slice boundaries. A stream
 that spends less still decodes correctly, but scanout may pause at slice
-boundaries while its padding is fetched. Above the rate, scanout has no gap
-while ``F_n <= 5900`` after every block, with the frame-memory round trip
-within its bound (interface specification, section Frame-memory reads), and
-may pause where a stream rises above it.
+boundaries while its padding is fetched. Above the rate, with the
+frame-memory round trip within its bound (interface specification, section
+Frame-memory reads), scanout has no gap while ``F_n <= 5900`` after every
+block of a slice row that starts from empty input buffers and
+``F_n <= 780`` in the other rows, and may pause where a stream rises above
+these.
 
 Reconstruction
 --------------
