@@ -228,3 +228,13 @@ clocks are ideal, so hold is only meaningful from the tree onwards.
      - 0
      - 163.08 x 261.09
      - 90,674 placed, 18,443 um2
+   * - `Start latency and fullness bounds <start_latency.rst>`_
+     - bad28ef with ``eco/rtl.patch`` and ``eco/rtl_1_4.patch``
+     - bench copy only
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
